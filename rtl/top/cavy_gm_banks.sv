@@ -1,0 +1,262 @@
+// Group memory banks. The granted lanes of a bank share its row, so the row
+// is the OR of the granted lanes' rows. A store reads the 64-bit word, and in
+// the next cycle its lanes' data is merged into the halves they write and the
+// word is written back, because the macros have no write mask.
+module cavy_gm_banks
+  import cavy_pkg::*;
+(
+  input  logic clk,
+  input  logic reset,
+  input  logic scan_en,
+
+  // round granted at the last edge, and the lanes of the second register
+  input  logic [GM_BANKS-1:0][LANES-1:0] grant,
+  input  logic round_store,
+  input  logic [LANES-1:0][GM_ADDR_BITS-1:0] lane_address,
+  input  logic [LANES-1:0][DWORD-1:0] lane_data,
+  input  logic [LANES-1:0] lane_keep,
+
+  // bank read data, one cycle after the access
+  output logic [GM_BANKS-1:0][2*DWORD-1:0] bank_data
+);
+
+  logic [GM_BANKS-1:0] bank_granted;
+  logic [GM_BANKS-1:0] store_granted;
+  logic [GM_BANKS-1:0][ROW_BITS-1:0] row_select;
+  logic [GM_BANKS-1:0] merge_pending;
+  logic [GM_BANKS-1:0][ROW_BITS-1:0] merge_row;
+  logic [GM_BANKS-1:0][LANES-1:0] merge_lanes;
+  logic [LANES-1:0][1:0] lane_half;
+  logic [GM_BANKS-1:0][1:0] merge_half;
+  logic [GM_BANKS-1:0][1:0][DWORD-1:0] merge_data;
+  logic merge_take;
+
+  logic [GM_BANKS-1:0] sram_enable;
+  logic [GM_BANKS-1:0] sram_write;
+  logic [GM_BANKS-1:0][ROW_BITS-1:0] sram_address;
+  logic [GM_BANKS-1:0][2*DWORD-1:0] sram_write_data;
+  logic [GM_BANKS-1:0][2*DWORD-1:0] sram_read_data;
+
+  // row crossbar
+  always_comb begin
+    for (int bank = 0; bank < GM_BANKS; bank++) begin
+      row_select[bank] = '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        row_select[bank] |= lane_address[lane][12:5] & {ROW_BITS{grant[bank][lane]}};
+      end
+      bank_granted[bank] = |grant[bank];
+      store_granted[bank] = bank_granted[bank] && round_store;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      merge_pending <= '0;
+    end else begin
+      merge_pending <= store_granted;
+    end
+  end
+
+  for (genvar bank = 0; bank < GM_BANKS; bank++) begin : g_bank
+    logic merge_clock;
+    logic [ROW_BITS-1:0] row;
+    logic [LANES-1:0] lanes;
+
+    cavy_clock_gate u_merge_gate (
+      .clk       (clk),
+      .enable    (store_granted[bank]),
+      .scan_en   (scan_en),
+      .gated_clk (merge_clock)
+    );
+
+    always_ff @(posedge merge_clock) begin
+      row <= row_select[bank];
+      lanes <= grant[bank];
+    end
+
+    assign merge_row[bank] = row;
+    assign merge_lanes[bank] = lanes;
+  end
+
+  // Store data crossbar. The grants keep the store's word in the second
+  // request register through its write cycle, so the data is taken there.
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_half[lane] = {lane_address[lane][4], !lane_address[lane][4]};
+    end
+    for (int bank = 0; bank < GM_BANKS; bank++) begin
+      merge_half[bank] = '0;
+      merge_data[bank] = '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int half = 0; half < 2; half++) begin
+          merge_take = merge_lanes[bank][lane] && lane_half[lane][half];
+          merge_half[bank][half] |= merge_take;
+          merge_data[bank][half] |= lane_data[lane] & {DWORD{merge_take && lane_keep[lane]}};
+        end
+      end
+    end
+  end
+
+  // The grants never give a bank a new access in its merge cycle, so the
+  // write takes the port whenever a merge is pending.
+  always_comb begin
+    for (int bank = 0; bank < GM_BANKS; bank++) begin
+      sram_enable[bank] = bank_granted[bank] || merge_pending[bank];
+      sram_write[bank] = merge_pending[bank];
+      sram_address[bank] = merge_pending[bank] ? merge_row[bank] : row_select[bank];
+      for (int half = 0; half < 2; half++) begin
+        sram_write_data[bank][DWORD*half +: DWORD] = merge_half[bank][half]
+          ? merge_data[bank][half]
+          : sram_read_data[bank][DWORD*half +: DWORD];
+      end
+    end
+  end
+
+  assign bank_data = sram_read_data;
+
+  // bank macros
+  cavy_sram_256x64 u_bank0 (
+    .clk        (clk),
+    .enable     (sram_enable[0]),
+    .write      (sram_write[0]),
+    .address    (sram_address[0]),
+    .write_data (sram_write_data[0]),
+    .read_data  (sram_read_data[0])
+  );
+
+  cavy_sram_256x64 u_bank1 (
+    .clk        (clk),
+    .enable     (sram_enable[1]),
+    .write      (sram_write[1]),
+    .address    (sram_address[1]),
+    .write_data (sram_write_data[1]),
+    .read_data  (sram_read_data[1])
+  );
+
+  cavy_sram_256x64 u_bank2 (
+    .clk        (clk),
+    .enable     (sram_enable[2]),
+    .write      (sram_write[2]),
+    .address    (sram_address[2]),
+    .write_data (sram_write_data[2]),
+    .read_data  (sram_read_data[2])
+  );
+
+  cavy_sram_256x64 u_bank3 (
+    .clk        (clk),
+    .enable     (sram_enable[3]),
+    .write      (sram_write[3]),
+    .address    (sram_address[3]),
+    .write_data (sram_write_data[3]),
+    .read_data  (sram_read_data[3])
+  );
+
+  cavy_sram_256x64 u_bank4 (
+    .clk        (clk),
+    .enable     (sram_enable[4]),
+    .write      (sram_write[4]),
+    .address    (sram_address[4]),
+    .write_data (sram_write_data[4]),
+    .read_data  (sram_read_data[4])
+  );
+
+  cavy_sram_256x64 u_bank5 (
+    .clk        (clk),
+    .enable     (sram_enable[5]),
+    .write      (sram_write[5]),
+    .address    (sram_address[5]),
+    .write_data (sram_write_data[5]),
+    .read_data  (sram_read_data[5])
+  );
+
+  cavy_sram_256x64 u_bank6 (
+    .clk        (clk),
+    .enable     (sram_enable[6]),
+    .write      (sram_write[6]),
+    .address    (sram_address[6]),
+    .write_data (sram_write_data[6]),
+    .read_data  (sram_read_data[6])
+  );
+
+  cavy_sram_256x64 u_bank7 (
+    .clk        (clk),
+    .enable     (sram_enable[7]),
+    .write      (sram_write[7]),
+    .address    (sram_address[7]),
+    .write_data (sram_write_data[7]),
+    .read_data  (sram_read_data[7])
+  );
+
+  cavy_sram_256x64 u_bank8 (
+    .clk        (clk),
+    .enable     (sram_enable[8]),
+    .write      (sram_write[8]),
+    .address    (sram_address[8]),
+    .write_data (sram_write_data[8]),
+    .read_data  (sram_read_data[8])
+  );
+
+  cavy_sram_256x64 u_bank9 (
+    .clk        (clk),
+    .enable     (sram_enable[9]),
+    .write      (sram_write[9]),
+    .address    (sram_address[9]),
+    .write_data (sram_write_data[9]),
+    .read_data  (sram_read_data[9])
+  );
+
+  cavy_sram_256x64 u_bank10 (
+    .clk        (clk),
+    .enable     (sram_enable[10]),
+    .write      (sram_write[10]),
+    .address    (sram_address[10]),
+    .write_data (sram_write_data[10]),
+    .read_data  (sram_read_data[10])
+  );
+
+  cavy_sram_256x64 u_bank11 (
+    .clk        (clk),
+    .enable     (sram_enable[11]),
+    .write      (sram_write[11]),
+    .address    (sram_address[11]),
+    .write_data (sram_write_data[11]),
+    .read_data  (sram_read_data[11])
+  );
+
+  cavy_sram_256x64 u_bank12 (
+    .clk        (clk),
+    .enable     (sram_enable[12]),
+    .write      (sram_write[12]),
+    .address    (sram_address[12]),
+    .write_data (sram_write_data[12]),
+    .read_data  (sram_read_data[12])
+  );
+
+  cavy_sram_256x64 u_bank13 (
+    .clk        (clk),
+    .enable     (sram_enable[13]),
+    .write      (sram_write[13]),
+    .address    (sram_address[13]),
+    .write_data (sram_write_data[13]),
+    .read_data  (sram_read_data[13])
+  );
+
+  cavy_sram_256x64 u_bank14 (
+    .clk        (clk),
+    .enable     (sram_enable[14]),
+    .write      (sram_write[14]),
+    .address    (sram_address[14]),
+    .write_data (sram_write_data[14]),
+    .read_data  (sram_read_data[14])
+  );
+
+  cavy_sram_256x64 u_bank15 (
+    .clk        (clk),
+    .enable     (sram_enable[15]),
+    .write      (sram_write[15]),
+    .address    (sram_address[15]),
+    .write_data (sram_write_data[15]),
+    .read_data  (sram_read_data[15])
+  );
+
+endmodule
