@@ -261,10 +261,10 @@ edge n. E0 is the edge at which the word is accepted.
      - group memory SRAM samples the granted request
    * - E8
      -
-     - bank output register
+     - per-lane return registers, loaded by the return crossbar
    * - E9
      -
-     - slice write register, loaded by the return crossbar
+     - slice write register
    * - E10
      -
      - register bank write in each slice
@@ -416,10 +416,13 @@ holds its bank for two cycles. Where two lanes of one store write one dword,
 the highest lane wins. Group memory words complete in issue order, so a load
 sees every older store.
 
-A load completes for all 16 lanes before its data returns. Lanes served
-before the last grant are kept in the return register in the top. The return
-crossbar loads the slices' write registers directly, so each slice writes one
-full bank row. At most ``GM_CREDITS`` (2) group memory words are between issue
+A load completes for all 16 lanes before its data returns. The return
+crossbar sits on the SRAM outputs and loads a 32-bit return register for each
+lane in the cycle after the lane's access, so lanes served in earlier rounds
+simply wait there. The return registers load the slices' write registers
+directly, and each slice writes one full bank row. A load is not granted in
+the cycle right after another load's last round, so the second of two
+back-to-back loads takes 9 cycles. At most ``GM_CREDITS`` (2) group memory words are between issue
 and their last grant, which is the number of lane request registers, so a
 request register is never overwritten.
 
@@ -494,7 +497,10 @@ open access with ``reg_ack``, zero read data and the sticky ``aborted`` bit,
 drops its request to the core, and forwards no new request until the flag
 has cleared. A request made while the core is in reset therefore waits and is
 served after it. After its reset the core acts only on a request that it has
-seen low first, so a write is never applied twice.
+seen low first, so a write is never applied twice. A request raised in the
+two or three ``clk_reg`` cycles after a core reset takes effect, before the
+register side has seen the abort flag, is forwarded and then ends as
+aborted. It is not served after the reset.
 
 SRAM contents survive every reset and are not defined after power-up.
 
