@@ -318,6 +318,10 @@ that window takes the value from the slice's result registers:
      - bank
      - temporaries
 
+Only ALU operands can take the bypass. An export or a group memory word that
+reads a register component written by a bundle executed six or seven cycles
+earlier is held back until its bank read falls after the bank write.
+
 The result register and the delayed result register each hold one bundle's
 four components. The top compares each source of the word in its command
 cycle with the destinations of the bundles executed six and seven cycles
@@ -436,7 +440,8 @@ Export
 
 An export word reads its register's masked components from the banks two
 edges after issue, all in one cycle. The rows are captured into the top's
-export buffer, which holds one word (four beats of 512 bits), and leave on
+export buffer at c + 4, which holds one word (four beats of 512 bits). The
+first beat is on the port after c + 5, and the beats leave on
 ``exp_*`` one beat per component, x first, as ``exp_ready`` allows. The next
 export issues when the buffer is empty.
 
