@@ -1,0 +1,97 @@
+{
+  "top": "cavy_slice",
+  "files": [
+    "rtl/common/cavy_pkg.sv",
+    "rtl/common/cavy_clock_gate.sv",
+    "rtl/common/cavy_reset_sync.sv",
+    "rtl/common/cavy_sram_256x64.sv",
+    "rtl/common/cavy_sync2.sv",
+    "rtl/slice/cavy_slice.sv",
+    "rtl/slice/cavy_slice_banks.sv",
+    "rtl/slice/cavy_slice_command.sv",
+    "rtl/slice/cavy_slice_gated_register.sv",
+    "rtl/slice/cavy_slice_lane.sv",
+    "rtl/slice/cavy_slice_write_buffer.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 0.7407,
+      "target_ns": 0.7407
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "cavy_tb",
+    "files": [
+      "rtl/top/cavy_core_regs.sv",
+      "rtl/top/cavy_gm_banks.sv",
+      "rtl/top/cavy_gm_grant.sv",
+      "rtl/top/cavy_gm_lane_request.sv",
+      "rtl/top/cavy_gm_return.sv",
+      "rtl/top/cavy_gm_window.sv",
+      "rtl/top/cavy_group_memory.sv",
+      "rtl/top/cavy_l2_stage.sv",
+      "rtl/top/cavy_reg_port.sv",
+      "rtl/top/cavy_rf.sv",
+      "rtl/top/cavy_seq_accept.sv",
+      "rtl/top/cavy_seq_bundle.sv",
+      "rtl/top/cavy_seq_export.sv",
+      "rtl/top/cavy_seq_gm_issue.sv",
+      "rtl/top/cavy_seq_history.sv",
+      "rtl/top/cavy_seq_operands.sv",
+      "rtl/top/cavy_seq_order.sv",
+      "rtl/top/cavy_seq_pick.sv",
+      "rtl/top/cavy_seq_queue.sv",
+      "rtl/top/cavy_seq_scoreboard.sv",
+      "rtl/top/cavy_seq_texture.sv",
+      "rtl/top/cavy_seq_write_merge.sv",
+      "rtl/top/cavy_sequencer.sv",
+      "tb/cavy_ref_model.sv",
+      "tb/cavy_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_slice0",
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=order",
+      "+test=buffer",
+      "+test=gm",
+      "+test=texture",
+      "+test=reset_core",
+      "+test=reset_fabric",
+      "+test=reset_reg",
+      "+test=regs"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/spec.rst",
+  "model": "tb/cavy_ref_model.sv",
+  "macros": [
+    "fakeram_256x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/slice/config.mk",
+    "sdc": [
+      "constraints/cavy_slice.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_operand_rate_pct",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

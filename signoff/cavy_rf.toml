@@ -1,0 +1,31 @@
+# Top level: implementation side of the sign-off configuration
+include = "signoff/cavy_rf.limits.toml"
+design = "designs/cavy_rf.json"
+
+[files]
+synth = "build/cavy_rf/synth/cavy_rf.v"
+def = "build/cavy_rf/final/cavy_rf.def"
+gds = "build/cavy_rf/final/cavy_rf.gds"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "cavy_slice"
+lef = "build/cavy_rf/slice_views/cavy_slice.lef"
+gds = "build/cavy_slice/final/cavy_slice.gds"
+lib = { slow = "build/cavy_rf/slice_views/cavy_slice_SS.lib", fast = "build/cavy_rf/slice_views/cavy_slice_FF.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cavy_rf.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cavy_rf.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by location after placement"
