@@ -58,6 +58,8 @@ module cavy_rf
   logic reset_fabric;
   logic reset_reg;
   logic slice_reset_q;
+  logic [2:0] reset_history;
+  logic alu_op_gate;
   logic slice_reset_n;
   logic [SLICES-1:0] slice_op_valid;
 
@@ -221,7 +223,15 @@ module cavy_rf
     .exp_rd_data   (exp_rd_data[COMPONENTS*SLICE_ROW_BITS*3 +: COMPONENTS*SLICE_ROW_BITS])
   );
 
-  assign alu_op_valid = slice_op_valid & {SLICES{!reset_core}};
+  // The slices enter reset two edges after the top, so a bundle already in
+  // their pipeline could still reach the ALU edge just after a short core
+  // reset. The gate is held three edges longer to drop it.
+  always_ff @(posedge clk_core) begin
+    reset_history <= {reset_history[1:0], reset_core};
+  end
+
+  assign alu_op_gate = reset_core | (|reset_history);
+  assign alu_op_valid = slice_op_valid & {SLICES{!alu_op_gate}};
 
   // top scan chains, stitched after placement
   assign scan_out[SLICES*SLICE_SCAN_CHAINS +: TOP_SCAN_CHAINS] = '0;
