@@ -53,6 +53,8 @@
       "rtl/top/cavy_seq_write_merge.sv",
       "rtl/top/cavy_sequencer.sv",
       "tb/cavy_ref_model.sv",
+      "tb/cavy_stimulus.sv",
+      "tb/cavy_checker.sv",
       "tb/cavy_tb.sv"
     ],
     "inc": [],
@@ -61,16 +63,16 @@
     "instance": "dut.u_slice0",
     "plusargs": [
       "+test=workload",
-      "+test=random +seed=1",
-      "+test=random +seed=2",
+      "+test=random1 +seed=1",
+      "+test=random2 +seed=2",
       "+test=order",
       "+test=buffer",
       "+test=gm",
       "+test=texture",
+      "+test=regs",
       "+test=reset_core",
       "+test=reset_fabric",
-      "+test=reset_reg",
-      "+test=regs"
+      "+test=reset_reg"
     ],
     "timescale": "1ns/1ps"
   },

@@ -578,7 +578,7 @@ Parameters
      - Value
      - Meaning
    * - ``TEMPS_PER_CONTEXT``
-     - 4 (accepted 2 to 6)
+     - 6 (accepted 2 to 6)
      - vec4 temporaries per context and lane
    * - ``ALU_LATENCY``
      - 4

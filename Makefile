@@ -1,0 +1,61 @@
+# Cavy-RF: RTL checks, both levels' flow and sign-off
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+CAVY_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+BUILD := $(CAVY_ROOT)/build
+THREADS ?= 4
+
+include $(CAVY_ROOT)/flow/slice.mk
+include $(CAVY_ROOT)/flow/top.mk
+-include $(CAVY_ROOT)/flow/checks.mk
+include $(CAVY_ROOT)/tools/sim.mk
+
+# sources
+RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('designs/cavy_rf.json'))['files']))")
+BENCH_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('designs/cavy_rf.json'))['bench']['files']))")
+SRAM_MODEL := tb/kit_ram_model.sv
+CELL_MODELS := tb/kit_cell_models.sv
+
+.PHONY: help kit lint bench model signoff-function signoff-early flow ci signoff
+
+help:
+	@echo "targets: kit lint bench xcheck model flow signoff-function signoff-early ci signoff"
+
+# run-time copy of the kit
+kit:
+	scripts/setup_kit.sh
+
+# RTL lint
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM -Wno-UNUSEDSIGNAL \
+	  -Wno-SPECIFYIGN --top-module cavy_rf $(CELL_MODELS) $(SRAM_MODEL) $(RTL_FILES)
+
+# testbench runs in the two-state simulator, as sign-off builds them
+BENCH_DIR := $(BUILD)/bench
+bench:
+	mkdir -p $(BENCH_DIR)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) \
+	  --top-module cavy_tb --Mdir $(BENCH_DIR)/obj -o cavy_tb \
+	  $(CELL_MODELS) $(SRAM_MODEL) $(RTL_FILES) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1
+	scripts/run_bench.sh designs/cavy_rf.json $(BENCH_DIR)/obj/cavy_tb $(BENCH_DIR)/runs
+
+# protocol models, outside CI
+model:
+	$(MAKE) -C model model
+
+# sign-off groups that need only the sources
+SIGNOFF_CHECKS ?= lock,design,bench
+signoff-function:
+	signoff run signoff/cavy_slice.toml --only $(SIGNOFF_CHECKS) --out $(BUILD)/signoff-function/cavy_slice
+	signoff run signoff/cavy_rf.toml --only $(SIGNOFF_CHECKS) --out $(BUILD)/signoff-function/cavy_rf
+
+# constraints and taps of the placed levels
+signoff-early: slice-place top-place
+	signoff run signoff/cavy_slice.toml --early $(SLICE_BUILD)/place/3_place.def --out $(BUILD)/signoff-early/cavy_slice
+	signoff run signoff/cavy_rf.toml --early $(TOP_BUILD)/place/3_place.def --out $(BUILD)/signoff-early/cavy_rf
+
+# both levels as far as the flow goes
+flow: kit slice-place top-place
+
+# what CI runs on every landing
+ci: kit signoff-function flow signoff-early check-floorplan equiv-slice equiv-top

@@ -1,0 +1,254 @@
+Cavy-RF verification
+====================
+
+The testbench ``cavy_tb`` drives ``cavy_rf`` only at its ports and checks it
+against a reference model written from the specification. It plays every
+neighbour of the block: the dispatcher, the 16 ALU lanes, the texture unit,
+the export consumer, the register port master and the L2 neighbours. Every
+run is self-checking and ends with ``BENCH PASS`` or with a ``BENCH FAIL``
+line that names the check, the core cycle and, for data, the expected and
+actual values.
+
+Structure
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``tb/cavy_ref_model.sv``
+     - package ``cavy_ref_model_pkg``: the reference model, clause word
+       builders, the ALU lane function and a small random generator
+   * - ``tb/cavy_stimulus.sv``
+     - package ``cavy_stimulus_pkg``: directed words, the starting state and
+       random traffic
+   * - ``tb/cavy_checker.sv``
+     - package ``cavy_checker_pkg``: scoreboard of the ALU edge, the export
+       port and the texture beats
+   * - ``tb/cavy_tb.sv``
+     - the testbench top, its port agents and the runs
+   * - ``tb/cavy_xcheck_tb.sv``
+     - a small bench for the four-state check of the control outputs
+   * - ``tb/kit_cell_models.sv``, ``tb/kit_ram_model.sv``
+     - behavioural stand-ins for the kit's clock gate and SRAM macro, for our
+       own runs only
+   * - ``tb/cavy_tb.f``
+     - the file list, RTL first
+
+The kit's own SRAM model ORs each write into the old row, so it cannot stand
+in where rows are rewritten. Our runs use ``tb/kit_ram_model.sv`` instead.
+
+The reference model holds what the ports can observe: the register file of
+each wavefront (8 waves x 32 vec4 x 16 lanes), the temporaries of both
+contexts, the 8,192 dwords of group memory and the status bits. It executes
+each clause word when the block accepts it, in its wavefront's order, and
+returns what the ports must show later: the 12 operand slots of a bundle or
+the beats of an export. Executing at acceptance is exact because words of one
+wavefront take effect in acceptance order, and the tests keep wavefronts from
+racing each other. Each wavefront has its own 1,024-dword region of group
+memory, and a context's temporaries are written by one wavefront only
+(wave 0 owns context 0 and wave 1 owns context 1).
+
+Every register component, temporary component and dword carries a known
+flag. SRAM contents and temporaries start unknown, and a core reset makes
+unknown every location written since the last quiet point, because the
+bench cannot see which of those writes landed. An unknown operand or beat is
+not compared. The stimulus prefers known sources, so almost every slot is
+checked.
+
+The scoreboard matches each bundle on ``alu_operand`` against the oldest
+undelivered bundle of every wavefront and takes the one that matches, because
+the order between wavefronts is free. Texture data names its wavefront,
+register, component, lane and fetch (``0xA`` followed by those fields), so
+bundles of different wavefronts rarely look alike. Export beats are matched
+the same way, and the beats of one export word must follow each other.
+
+The ALU lanes return ``alu_result`` exactly ``ALU_LATENCY`` cycles after the
+cycle in which ``alu_op_valid`` is high. Result component k of a lane is
+``((a + rotl(b, 5)) ^ rotl(c, 13)) + 0x9E3779B9 (k + 1)`` of slots 3k, 3k+1
+and 3k+2, so the model can predict every value that lands. Outside valid
+cycles the lanes, the dispatcher and the texture unit drive random data on
+their buses.
+
+The other agents work as follows. The texture unit offers the beats of each
+accepted fetch in acceptance order, one per mask bit from x to w, with random
+gaps, an optional delay before the first beat and, where a test asks for it,
+a wrong tag in place of a beat. The export consumer drives ``exp_ready``
+randomly or holds it low. The register master runs four-phase accesses on
+``clk_reg`` and shares the register port's reset. The L2 driver puts random
+data on ``l2_in`` every ``clk_fabric`` edge and checks ``l2_out`` two edges
+later, and zero while the fabric reset is in effect.
+
+Checks made in every run:
+
+- ``disp_ready``, ``tex_ready``, ``exp_valid``, ``alu_op_valid`` and
+  ``reg_ack`` are never X after the first reset, and ``l2_out`` is never X
+  after the first fabric reset.
+- While a reset is in effect (from the second edge after its pin falls to
+  the second edge after it rises) the domain's ready and valid outputs are
+  low and ``l2_out`` is zero.
+- A word offered in the first cycle after a core reset is accepted.
+- ``alu_op_valid`` bits agree, and ``exp_valid`` and ``exp_data`` hold until
+  the transfer.
+- ``reg_ack`` rises only for a request, and ``reg_rdata`` is zero after a
+  write.
+- Status, ``bundle_count``, ``tex_beat_count`` and ``export_beat_count``
+  match the bench's own counts at the end of the run.
+- A watchdog fails a run that stalls for 3,000 core cycles with work
+  outstanding, or that runs past 400 us of simulated time.
+
+Runs
+----
+
+A run is selected with ``+test=NAME`` and ``+seed=N``. The core period comes
+from ``+period_ns`` (0.7407 ns by default), ``clk_fabric`` runs at 1 ns and
+``clk_reg`` at 10 ns, with odd phase offsets between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it checks
+     - Specification
+   * - ``workload``
+     - the operand rate, clause latency and load latency figures, results of
+       both rate streams through exports, then 1,200 words of mixed traffic
+       with register traffic beside it (the activity for power)
+     - Throughput, Slice pipeline and latencies
+   * - ``random1``, ``random2``
+     - mixed traffic of six wavefronts with stalls on every port; random2
+       adds wrong tags, malformed fields, long fetch delays and bundles of
+       several rows per bank
+     - Normal operation, Issue order and the scoreboard, Picking a word
+   * - ``order``
+     - order across queues within a wavefront
+     - Issue order and the scoreboard, Bank reads, Export
+   * - ``buffer``
+     - result bypass windows, rows from three sources on one bank, the beat
+       wait bound, two writes of one component in program order
+     - Result bypass, Write merge
+   * - ``gm``
+     - lane rules, bank conflicts, load after store, the window, load
+       latency with and without conflicts
+     - Group memory, Requests that meet on one address or resource
+   * - ``texture``
+     - wrong tags, more fetches than ``FETCH_DEPTH``, texture-heavy traffic
+     - Texture returns, Errors
+   * - ``regs``
+     - register map, RW1C status, read-only and unused addresses, the
+       window, malformed words
+     - Register port, Errors, Clause words
+   * - ``reset_core``
+     - core resets in mid-traffic with transfers on the reset edge, traffic
+       at once after the reset, a core reset in each phase of a register
+       access, a request raised during a core reset, temporaries kept, and
+       resets of one core cycle
+     - Resets
+   * - ``reset_fabric``
+     - fabric resets of one to 21 cycles under L2 and core traffic
+     - Resets, L2 pass-through
+   * - ``reset_reg``
+     - register port resets in mid-access, an access in the first cycle
+       after each, the ``aborted`` bit kept across core resets
+     - Resets, Register port
+
+The four-state bench ``cavy_xcheck_tb`` holds every input at a known value,
+applies all three resets, sends a fetch, a bundle, an export and a register
+read, runs 300 core cycles and fails on any X or Z on the control outputs.
+
+Figures
+-------
+
+The workload run prints three figures, and fails when one misses its limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - How it is measured
+   * - ``operand_rate_pct``
+     - at least 100
+     - 100 x bundles delivered / core cycles from the first delivery to the
+       last, inclusive, for two streams of 96 bundles from waves 0 and 1. The
+       first reads one register per component and two temporaries and
+       writes one component of a temporary that no bundle of the last 16
+       cycles wrote. The second reads only temporaries and zero and writes
+       all four components of a register. The lower rate is printed.
+   * - ``clause_latency_cycles``
+     - at most 7
+     - a bundle dispatched into an idle block: edges from the accepting
+       edge to the edge at which ``alu_op_valid`` is sampled high, minus one
+   * - ``gm_load_latency_cycles``
+     - at most 9
+     - ``gm_load_latency`` read after a load whose 16 lanes fall on 16
+       banks, with a bundle that reads the loaded register accepted right
+       after it
+
+The ``gm`` run also requires a load on 16 rows of one bank to read 23 or 24
+cycles, and every run that measures the clause latency checks its limit.
+The ``buffer`` run sends a texture beat for bank x into a long stream of
+bank x reads, with a bundle of the fetch's wavefront that reads the beat's
+register. It fails when that bundle reaches the ALU edge more than 47 cycles
+(40 for the row, 7 for the bundle) after the beat was accepted, or when a
+beat waits more than 40 cycles at the port.
+
+Directed cases
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Task
+   * - load, then an ALU read of the same register
+     - ``order_load_then_alu_read``
+   * - export blocked by ``exp_ready``, then a younger ALU write to its
+       source
+     - ``order_export_blocked_then_write``
+   * - younger load overwriting a register that an older queued bundle reads
+     - ``order_load_overwrites_queued_read``
+   * - export E reads r5, fetch T writes r5, ``exp_ready`` low: no deadlock
+     - ``order_export_then_fetch_same_register``
+   * - texture beats offered before their fetch word issued
+     - ``order_export_then_fetch_same_register`` (``tex_ready`` must stay
+       low)
+   * - throughput with register writes and temporary sources
+     - ``test_workload``, second stream
+   * - group memory load latency
+     - ``measure_gm_load_latency``, ``gm_latency_with_conflicts``
+   * - a wrong texture tag followed by correct beats
+     - ``texture_wrong_tag_keeps_flowing``
+   * - reset with a transfer on the reset edge
+     - ``reset_core_mid_traffic``, ``test_reset_fabric``, ``test_reset_reg``
+   * - core reset in each register handshake phase
+     - ``reset_core_in_register_phase``
+   * - r0.x to r11.x in one bundle, then a fetch writing r11 whose beat waits
+     - ``order_twelve_rows_then_fetch``
+   * - back-to-back loads, the first on 16 rows of one bank
+     - ``gm_back_to_back_conflicts``
+   * - ALU write, load and texture beats on one bank component close
+       together, with reads of the bank
+     - ``buffer_bank_row_mix``
+   * - core reset during a register write, and a request raised during a
+       core reset
+     - ``reset_core_in_register_phase``, ``reset_core_request_during_reset``
+   * - reset of logic and ports on one edge
+     - reset checks of every run, ``reset_core`` with one-cycle resets
+   * - texture beats waiting behind a long stream of reads of their bank
+     - ``buffer_beat_wait_bound``
+
+Known failures
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Case
+     - Failure
+   * - ``reset_core``
+     - ``reset_core_mid_traffic`` with a core reset of one cycle
+     - A bundle in flight in the slices reaches the ALU edge at edge m + 1
+       after the reset ends, although the reset drops words in flight.
