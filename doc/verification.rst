@@ -242,13 +242,7 @@ Directed cases
 Known failures
 --------------
 
-.. list-table::
-   :header-rows: 1
-
-   * - Run
-     - Case
-     - Failure
-   * - ``reset_core``
-     - ``reset_core_mid_traffic`` with a core reset of one cycle
-     - A bundle in flight in the slices reaches the ALU edge at edge m + 1
-       after the reset ends, although the reset drops words in flight.
+All eleven runs pass on the current RTL. The case ``reset_core_mid_traffic``
+with a core reset of one cycle failed at first: a bundle already in the
+slices' pipeline reached the ALU edge at edge m + 1. The top now holds its
+ALU-edge gate three edges past the reset, and the case passes.

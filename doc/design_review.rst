@@ -1,0 +1,156 @@
+Cavy-RF design review
+=====================
+
+The plan was reviewed before design work by readers who had no part in it and
+were given only the requirements and the plan. Each row below is a fault they
+showed with a concrete case, the fix that is now in the specification, and the
+test or run that covers it. Testbench cases are named as in the verification
+plan (Cavy-RF verification, "Directed cases"). A second reading of the plan
+later raised the cases R1 to R6 (second table).
+
+.. list-table:: First review
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A load of r5.x is accepted, then an ALU word reading r5.x; the ALU word
+       issues first by priority and reads the old value. Likewise an export
+       held by ``exp_ready`` is overtaken by a younger write to its source.
+     - high
+     - Per-wavefront sequence numbers; a head is eligible only as its
+       wavefront's oldest unissued word.
+     - ``order_load_then_alu_read``,
+       ``order_export_blocked_then_write``,
+       ``order_load_overwrites_queued_read``; message model
+   * - 2
+     - Export E reads r5, fetch T writes r5; T issues first, E waits on T, T's
+       beats wait for E: deadlock.
+     - high
+     - Per-wavefront order; pending writes marked at acceptance in program
+       order.
+     - ``order_export_then_fetch_same_register``; message model
+   * - 3
+     - Beats of a fetch accepted before its word issued are written, then the
+       word sets a pending bit nothing clears.
+     - high
+     - Fetches open at issue; ``tex_ready`` only for the oldest open fetch.
+     - ``order_export_then_fetch_same_register`` (``tex_ready`` held low);
+       pipeline model
+   * - 4
+     - Write-buffer rows reserved at issue cap writing bundles at two per nine
+       cycles.
+     - high
+     - Per-bank calendar; ALU rows go straight into their banks in cycles kept
+       free of reads; the buffer holds only texture and load rows.
+     - ``test_workload``, second stream (``operand_rate_pct``)
+   * - 5
+     - A group memory load took 9 or 10 cycles.
+     - high
+     - The return crossbar loads the slice's write register directly;
+       arbitration and selection in separate stages; 8 cycles.
+     - ``measure_gm_load_latency``, ``gm_latency_with_conflicts``
+   * - 6
+     - The request crossbar stage (lane 0 to bank 15, about 465 um) needed
+       804 ps against 740.
+     - high
+     - Grants registered beside each bank; row and data selected in the next
+       cycle.
+     - placed timing of the top at the slow corner (runs table)
+   * - 7
+     - A one-cycle pick that reads a 1,024-entry table took about 887 ps.
+     - high
+     - The scoreboard is compared once at acceptance; waits kept per queue
+       entry and cleared by the landing write's identity.
+     - ``clause_latency_cycles`` figure; placed timing of the top
+   * - 8
+     - The top was sized at half its content.
+     - high
+     - Top planned at 40,000 to 50,000 cells; outline from the first
+       synthesis count.
+     - first synthesis count and outline in the implementation notes
+   * - 9
+     - One bad texture tag stopped the texture path for good.
+     - medium
+     - Each beat belongs to the oldest open fetch; a mismatch writes nothing,
+       clears its pending write and sets a sticky error.
+     - ``texture_wrong_tag_keeps_flowing``
+   * - 10
+     - Ports accepted a transfer on the edge that reset the logic behind
+       them.
+     - medium
+     - Reset assertion and release are synchronized; the same registered
+       reset clears the logic and gates the handshakes.
+     - ``reset_core_mid_traffic``, ``test_reset_fabric``,
+       ``test_reset_reg``
+   * - 11
+     - A core reset during a register access gave old, zero or mixed data, or
+       applied a write twice.
+     - medium
+     - Abort flag held until the register side acknowledges it; open access
+       completes with zero data and ``aborted``; requests during reset wait.
+     - ``reset_core_in_register_phase``,
+       ``reset_core_request_during_reset``
+   * - 12
+     - The drop along the slice's M5 straps fell in neither IR share.
+     - medium
+     - The slice's IR analysis is fed only at the top's via-stack points.
+     - slice sign-off ``ir`` with those sources (not yet run)
+
+.. list-table:: Second reading
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A bundle reading r0.x to r11.x needs bank x twelve times; a younger
+       texture fetch writing r11 issued after the bundle's first command and
+       its beat overwrote r11.x before the twelfth read.
+     - high
+     - A bundle holds the issue stage until its last bank read is ordered.
+     - ``order_twelve_rows_then_fetch``; pipeline model
+   * - R2
+     - Group memory bank conflicts moved a load's write to a cycle the
+       calendar did not expect, and a third load overwrote a waiting request
+       register.
+     - high
+     - Two credits for the two request registers; a load's row is admitted
+       to the write register only when its bank's buffer has room, and waits
+       in the return register until then.
+     - ``gm_back_to_back_conflicts``
+   * - R3
+     - Texture beats filled a write buffer that an ALU row and a load row for
+       the same bank and cycle then needed.
+     - high
+     - ALU rows never enter the buffer; texture and load rows are admitted
+       only with room counted over rows in flight.
+     - ``buffer_bank_row_mix``; pipeline model
+   * - R4
+     - A short core reset cleared the acknowledge before the register side saw
+       it, and the write was applied again.
+     - medium
+     - Abort flag held until acknowledged; after reset the core needs to see
+       the request low first.
+     - ``reset_core_in_register_phase``
+   * - R5
+     - Asynchronous reset assertion reached synchronously reset logic and the
+       port gating without a timing check.
+     - medium
+     - Assertion is synchronized too; logic reset and port gating come from
+       one register.
+     - one-cycle resets in ``reset_core_mid_traffic``; sign-off
+       ``crossings`` and ``constrained`` (not yet run)
+   * - R6
+     - A stream of reads of one bank kept a buffered texture row from ever
+       draining.
+     - medium
+     - A row waiting ``DRAIN_LIMIT`` cycles holds its bank.
+     - ``buffer_beat_wait_bound``; pipeline model
