@@ -16,3 +16,10 @@ bench-four-state:
 	  $(POPPY) sim -f tb/cavy_tb.f --top cavy_tb --seed 1 --threads 2 +test=$$run +seed=1 +period_ns=0.7407 \
 	    > $(BUILD)/bench-four-state/$$run.log 2>&1 || failed=1; \
 	  tail -n 1 $(BUILD)/bench-four-state/$$run.log; done; exit $$failed
+
+# every tool the build calls must be installed
+.PHONY: tool-check
+tool-check:
+	@for tool in gatesyn laypnr poppy eqcheck; do \
+	  command -v $$tool >/dev/null || { echo "tool-check: $$tool is not installed" >&2; exit 1; }; \
+	done; echo "tool-check: gatesyn laypnr poppy eqcheck found"
