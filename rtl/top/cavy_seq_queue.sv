@@ -87,12 +87,18 @@ module cavy_seq_queue
 
   // head
   logic [WRITE_IDS-1:0] ring_head_wait;
+  logic [WRITE_IDS-1:0] ring_read_wait;
+  logic [WIDTH-1:0] ring_read_data;
 
-  assign ring_head_wait = ring_wait[read_pointer] & ~landing;
+  // The ring has three entries, so pointer value 3 never occurs; reading it
+  // as zero keeps the mux free of an unknown.
+  assign ring_read_wait = (read_pointer < POINTER_BITS'(RING)) ? ring_wait[read_pointer] : '0;
+  assign ring_read_data = (read_pointer < POINTER_BITS'(RING)) ? ring_data[read_pointer] : '0;
+  assign ring_head_wait = ring_read_wait & ~landing;
 
   always_ff @(posedge clk) begin
     if (from_ring) begin
-      head_data <= ring_data[read_pointer];
+      head_data <= ring_read_data;
       head_wait <= ring_head_wait;
       head_ready <= ~|ring_head_wait;
     end else if (refill) begin
@@ -132,6 +138,6 @@ module cavy_seq_queue
   end
 
   assign second_valid = (waiting != '0);
-  assign second_order = ring_data[read_pointer][ORDER_BITS-1:0];
+  assign second_order = ring_read_data[ORDER_BITS-1:0];
 
 endmodule
