@@ -362,6 +362,18 @@ lands only when it reaches its bank, no reader ever needs a value from the
 write buffer, and two writes of one register component always reach the bank
 in program order.
 
+An ALU write lands six cycles after its bundle's execution edge c, before its
+row reaches the bank at c + 10, so a younger texture fetch or load of the
+same register component can issue at c + 6. Its row still reaches the bank
+after the ALU row. The fetch opens at c + 6, ``tex_ready`` (a register) can
+first be high in the cycle after c + 7, the beat is accepted at c + 8, enters
+the write register at c + 9 and meets the ALU row at c + 10, where the ALU
+row has the port and the beat goes to the buffer. A load issued at c + 6
+writes at c + 14. This margin is exactly zero for the texture path, so any
+change that shortens the path from fetch issue to bank write must add a
+guard that keeps a write-register or buffered row off the port while an ALU
+row of the same bank row is due.
+
 Temporaries
 -----------
 
