@@ -78,7 +78,9 @@ a wrong tag in place of a beat. The export consumer drives ``exp_ready``
 randomly or holds it low. The register master runs four-phase accesses on
 ``clk_reg`` and shares the register port's reset. The L2 driver puts random
 data on ``l2_in`` every ``clk_fabric`` edge and checks ``l2_out`` two edges
-later, and zero while the fabric reset is in effect.
+later, all 576 bits, and zero while the fabric reset is in effect. With
+``test_mode`` high the pin acts at once: ``l2_out`` is zero while it is low
+and ``l2_in`` of two edges before once it has been high for three edges.
 
 Checks made in every run:
 
@@ -133,7 +135,9 @@ from ``+period_ns`` (0.7407 ns by default), ``clk_fabric`` runs at 1 ns and
        latency with and without conflicts
      - Group memory, Requests that meet on one address or resource
    * - ``texture``
-     - wrong tags, more fetches than ``FETCH_DEPTH``, texture-heavy traffic
+     - wrong tags, more fetches than ``FETCH_DEPTH``, a tag error landing
+       a ``clk_reg`` cycle after a status write that clears it stays set
+       (the write acts once), texture-heavy traffic
      - Texture returns, Errors
    * - ``regs``
      - register map, RW1C status, read-only and unused addresses, the
@@ -142,15 +146,19 @@ from ``+period_ns`` (0.7407 ns by default), ``clk_fabric`` runs at 1 ns and
    * - ``reset_core``
      - core resets in mid-traffic with transfers on the reset edge, traffic
        at once after the reset, a core reset in each phase of a register
-       access, a request raised during a core reset, temporaries kept, and
-       resets of one core cycle
+       access, a request raised during a core reset, requests raised one
+       and two ``clk_reg`` edges after a core reset (aborted, then served),
+       temporaries kept, and resets of one core cycle
      - Resets
    * - ``reset_fabric``
-     - fabric resets of one to 21 cycles under L2 and core traffic
-     - Resets, L2 pass-through
+     - fabric resets of one to 21 cycles under L2 and core traffic, then
+       fabric resets with ``test_mode`` high (synchronizer bypassed)
+     - Resets, L2 pass-through, Clocks and modes
    * - ``reset_reg``
      - register port resets in mid-access, an access in the first cycle
-       after each, the ``aborted`` bit kept across core resets
+       after each, the ``aborted`` bit kept across core resets, a window
+       write cut by a port reset while it waits behind slow stores (it lands
+       on its own dword, the next access reads its own)
      - Resets, Register port
 
 The four-state bench ``cavy_xcheck_tb`` holds every input at a known value,
@@ -238,6 +246,23 @@ Directed cases
      - reset checks of every run, ``reset_core`` with one-cycle resets
    * - texture beats waiting behind a long stream of reads of their bank
      - ``buffer_beat_wait_bound``
+
+Mutants judged unobservable
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Reason
+   * - ``requesting`` stuck at 1 in ``requesting && window_grant``
+       (``cavy_gm_window``)
+     - the grant is registered from a request seen by the sequencer, and
+       the request falls only on the start it causes; both sides share the
+       core reset, so the grant is never high without the request
+   * - bit 3 of ``entry_age + 1`` stuck at 1 (``cavy_seq_write_merge``)
+     - the age runs 0, 9 .. 15, 8 instead of 0 .. 8: eight steps either
+       way, and the age is only compared with ``DRAIN_LIMIT``
 
 Known failures
 --------------

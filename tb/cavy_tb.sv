@@ -122,6 +122,7 @@ module cavy_tb;
   longint tex_offer_cycle = 0;
   longint last_beat_cycle = 0;
   int tex_gap_pct = 0;
+  bit tex_hold = 0;
   bit expect_tex_ready_low = 0;
 
   logic [31:0] delivered [LANES][SLOTS];
@@ -265,7 +266,7 @@ module cavy_tb;
       tex_fetch fetch;
       int component;
       fetch = check.next_beat(component);
-      if (fetch != null && cycle >= fetch.ready_cycle && !rng.chance(tex_gap_pct)) begin
+      if (fetch != null && cycle >= fetch.ready_cycle && !tex_hold && !rng.chance(tex_gap_pct)) begin
         bit [23:0] tag;
         tag = tex_tag_of(fetch.wave, fetch.dst, component);
         if (fetch.bad_tag[component]) tag = tag ^ (24'h4 << rng.below(8)) ^ 24'h1;
@@ -428,13 +429,27 @@ module cavy_tb;
   logic [L2_BITS-1:0] l2_history [3];
   longint l2_checked = 0;
 
+  bit l2_direct = 0;
+  longint l2_direct_checked = 0;
+
   always @(posedge clk_fabric) begin
+    logic [L2_BITS-1:0] next_in;
     fabric_pin = {fabric_pin[3:0], rst_fabric_n === 1'b1};
     l2_history[2] = l2_history[1];
     l2_history[1] = l2_history[0];
     l2_history[0] = l2_in;
     if (fabric_pin[1] && !fabric_pin[2]) fabric_released_once = 1;
-    if (fabric_released_once || fabric_pin[2]) begin
+    if (l2_direct) begin
+      // test_mode: the pin acts at once
+      if (rst_fabric_n !== 1'b1) begin
+        if (l2_out !== '0) fail("l2_out not zero with the fabric pin low in test_mode");
+      end else if (fabric_pin[0] && fabric_pin[1] && fabric_pin[2]) begin
+        if (l2_out !== l2_history[2]) fail("l2_out is not l2_in of two edges before in test_mode");
+        l2_direct_checked++;
+      end else if (l2_out !== '0) begin
+        fail("l2_out not zero after a fabric reset in test_mode");
+      end
+    end else if (fabric_released_once || fabric_pin[2]) begin
       if ($isunknown(l2_out) && fabric_pin[2]) fail("l2_out is X");
       if (!fabric_pin[2]) begin
         if (l2_out !== '0) fail("l2_out not zero in fabric reset");
@@ -446,7 +461,9 @@ module cavy_tb;
       end
     end
     #(0.2);
-    for (int i = 0; i < L2_BITS / DWORD; i++) l2_in[DWORD*i +: DWORD] <= rng.next();
+    // all 576 bits
+    for (int i = 0; i < L2_BITS / DWORD; i++) next_in[DWORD*i +: DWORD] = rng.next();
+    l2_in = next_in;
   end
 
   // ------------------------------------------------------------------
@@ -1094,9 +1111,35 @@ module cavy_tb;
     wait_quiet();
   endtask
 
+  // A status write acts once: a tag error that lands a clk_reg cycle after
+  // the core has taken the write stays set.
+  task automatic texture_status_write_once();
+    for (int i = 0; i < 3; i++) begin
+      reg_write_word(REG_STATUS, 32'h3);
+      model.tex_tag_error = 0;
+      model.bad_clause = 0;
+      tex_hold = 1;
+      stim.send_tex(2 + i, 22, 4'h1, 0, 4'h1);
+      wait_dispatched();
+      wait_cycles(12);
+      @(posedge clk_reg);
+      fork
+        reg_write_word(REG_STATUS, 32'h1);
+        begin
+          repeat (2 + i % 2) @(posedge clk_reg);
+          #(1.0 + i);
+          tex_hold = 0;
+        end
+      join
+      wait_quiet();
+      reg_expect(REG_STATUS, 32'h1, "tag error that landed after the status write");
+    end
+  endtask
+
   task automatic test_texture();
     setup_world(2, 5, 8, 0);
     texture_wrong_tag_keeps_flowing();
+    texture_status_write_once();
     texture_fetch_depth();
     stim.mix_alu = 40;
     stim.mix_tex = 40;
@@ -1292,6 +1335,40 @@ module cavy_tb;
     reg_write_word(REG_PORT_STATUS, 32'h1);
   endtask
 
+  // Requests one clk_reg cycle apart after a core reset takes effect, well
+  // between two clk_reg edges: raised before the register side has seen the
+  // abort flag (second synchronizer edge), the access ends as aborted;
+  // raised after it, the access waits and is served after the reset.
+  task automatic reset_core_abort_boundary();
+    bit [31:0] value, port_status;
+    bit cut;
+    for (int late = 0; late < 2; late++) begin
+      wait_quiet();
+      reg_write_word(REG_PORT_STATUS, 32'h1);
+      @(posedge clk_reg);
+      #2.0;
+      rst_core_n = 0;
+      @(posedge clk_reg);
+      if (late) @(posedge clk_reg);
+      fork
+        reg_access(0, REG_ID, 0, value, cut);
+        begin
+          wait_cycles(90);
+          #(core_period_ns * 0.3);
+          rst_core_n = 1;
+        end
+      join
+      wait_core_out_of_reset();
+      reg_read(REG_PORT_STATUS, port_status);
+      $display("request %0d clk_reg edges after a core reset: read %h, port_status %h", 1 + late, value, port_status);
+      if (late && (value !== ID_VALUE || port_status[0]))
+        fail($sformatf("request raised after the abort flag was seen: read %h, port_status %h", value, port_status));
+      if (!late && (value !== 0 || !port_status[0]))
+        fail($sformatf("request raised before the abort flag was seen: read %h, port_status %h", value, port_status));
+    end
+    reg_write_word(REG_PORT_STATUS, 32'h1);
+  endtask
+
   task automatic reset_core_mid_traffic(int low_cycles);
     stim.queue.delete();
     fork
@@ -1337,6 +1414,7 @@ module cavy_tb;
       reset_core_in_register_phase(phase, 1);
     end
     reset_core_request_during_reset();
+    reset_core_abort_boundary();
 
     // temporaries survive a core reset
     setup_world(0, 1, 8, 1, 0);
@@ -1349,6 +1427,26 @@ module cavy_tb;
     // a reset of one core cycle in mid-traffic
     for (int i = 0; i < 3; i++) reset_core_mid_traffic(1);
     check_registers("reset_core after short resets");
+  endtask
+
+  // test_mode hands the fabric pin straight to the L2 stages
+  task automatic fabric_reset_test_mode();
+    @(posedge clk_fabric);
+    #0.3;
+    test_mode = 1;
+    l2_direct = 1;
+    for (int i = 0; i < 8; i++) begin
+      repeat (8 + rng.below(16)) @(posedge clk_fabric);
+      pulse_fabric_reset(1 + rng.below(4));
+    end
+    repeat (8) @(posedge clk_fabric);
+    if (l2_direct_checked < 60) fail("too few L2 transfers checked in test_mode");
+    #0.3;
+    l2_direct = 0;
+    test_mode = 0;
+    // a reset follows the return
+    pulse_fabric_reset(2);
+    repeat (8) @(posedge clk_fabric);
   endtask
 
   task automatic test_reset_fabric();
@@ -1365,8 +1463,50 @@ module cavy_tb;
     join
     wait_quiet();
     if (l2_checked < 500) fail("too few L2 transfers checked");
+    fabric_reset_test_mode();
     reg_expect(REG_SCRATCH, 32'hFAB0_0001, "scratch after fabric resets");
     check_registers("reset_fabric");
+  endtask
+
+  // A window write that the core has started, cut by a register port reset
+  // while it waits behind slow stores, lands on its own dword, and the next
+  // access, raised at once, is served after it.
+  task automatic reset_reg_in_slow_window_write(int i);
+    bit [31:0] value;
+    bit cut;
+    int dword, other;
+    dword = 7 * 1024 + 600 + i;
+    other = 7 * 1024 + 700 + i;
+    window_write(dword, 32'hCCCC_0000 + i);
+    window_write(other, 32'hDDDD_0000 + i);
+    wait_quiet();
+    while (reg_busy) @(posedge clk_reg);
+    reg_busy = 1;
+    @(posedge clk_reg);
+    // stores on 16 rows of one bank
+    for (int k = 0; k < 3; k++) stim.send_gm(4, 1, ADDRESS_REG, 1, k, k % 2 ? 0 : 2);
+    #0.5;
+    rst_reg_n = 0;
+    #0.5;
+    reg_write = 1;
+    reg_addr = window_address(dword);
+    reg_wdata = 32'hEEEE_0000 + i;
+    reg_req = 1;
+    @(posedge clk_reg);
+    #0.5;
+    rst_reg_n = 1;
+    @(posedge clk_reg);
+    #0.5;
+    reg_req = 0;
+    @(posedge clk_reg);
+    reg_busy = 0;
+    reg_access(0, window_address(other), 0, value, cut);
+    if (cut || value !== 32'hDDDD_0000 + i)
+      fail($sformatf("access after a cut window write read %h, expected %h", value, 32'hDDDD_0000 + i));
+    model.window_write(dword, 32'hEEEE_0000 + i);
+    wait_quiet();
+    window_check(dword);
+    window_check(other);
   endtask
 
   task automatic test_reset_reg();
@@ -1427,6 +1567,7 @@ module cavy_tb;
     join
     wait_core_out_of_reset();
     wait_quiet();
+    for (int i = 0; i < 3; i++) reset_reg_in_slow_window_write(i);
     reg_expect(REG_ID, ID_VALUE, "id at the end");
     check_registers("reset_reg");
   endtask
