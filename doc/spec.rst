@@ -590,7 +590,7 @@ Parameters
      - Value
      - Meaning
    * - ``TEMPS_PER_CONTEXT``
-     - 6 (accepted 2 to 6)
+     - 5 (accepted 2 to 6)
      - vec4 temporaries per context and lane
    * - ``ALU_LATENCY``
      - 4

@@ -2,7 +2,7 @@
 package cavy_pkg;
 
   // sizing
-  localparam int TEMPS_PER_CONTEXT = 6;
+  localparam int TEMPS_PER_CONTEXT = 5;
   localparam int CONTEXTS = 2;
   localparam int ALU_LATENCY = 4;
   localparam int WRITE_BUFFER_DEPTH = 2;
