@@ -1,0 +1,76 @@
+# cavy_slice, mode func (times in ps, capacitances in fF)
+
+# Port delays count from the mean clock arrival at the slice's registers once
+# the tree is built. Where /opt/signoff is missing the bare clock is used.
+if {[file exists /opt/signoff/sdc.tcl]} {
+  source /opt/signoff/sdc.tcl
+} else {
+  proc at_mean_arrival {clock} { list -clock $clock }
+}
+
+# clk_core
+create_clock -name clk_core -period 740 [get_ports clk_core]
+set_clock_uncertainty -setup 22 [get_clocks clk_core]
+set_clock_uncertainty -hold 8 [get_clocks clk_core]
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The SRAM has a typical view only, so its delays get 10% either way.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
+
+# drivers and loads
+# The view writer leaves the drivers out (CAVY_NO_DRIVERS), since it would
+# count the clock port's driver into every arc.
+if {![info exists ::env(CAVY_NO_DRIVERS)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 4 [all_outputs]
+
+set outside [at_mean_arrival clk_core]
+
+# ALU edge
+# The lanes abut, so the slice pins keep the top's 260 ps.
+set alu_inputs [get_ports {alu_result[*] alu_res_valid}]
+set alu_outputs [get_ports {alu_operand[*] alu_op_valid}]
+set_input_delay {*}$outside -max 260 $alu_inputs
+set_input_delay {*}$outside -min 0 $alu_inputs
+set_output_delay {*}$outside -max 260 $alu_outputs
+set_output_delay {*}$outside -min 0 $alu_outputs
+
+# command word and reset from the top's registers, up to 430 um away
+set command_inputs [get_ports {cmd_word[*] rst_core_n}]
+set_input_delay {*}$outside -max 450 $command_inputs
+set_input_delay {*}$outside -min 0 $command_inputs
+
+# write register, from the return crossbar or the texture port
+set write_inputs [get_ports {wr_load wr_data[*]}]
+set_input_delay {*}$outside -max 500 $write_inputs
+set_input_delay {*}$outside -min 0 $write_inputs
+
+# group memory request rows
+# They leave the SRAM outputs unregistered and are caught just above the slice.
+set gm_outputs [get_ports {gm_req_addr[*] gm_req_data[*]}]
+set_output_delay {*}$outside -max 180 $gm_outputs
+set_output_delay {*}$outside -min 0 $gm_outputs
+
+# export rows to the top's export buffer
+set export_outputs [get_ports {exp_rd_data[*]}]
+set_output_delay {*}$outside -max 380 $export_outputs
+set_output_delay {*}$outside -min 0 $export_outputs
+
+# test ports
+# scan_en and test_mode are left free in this mode, so that the paths they
+# start are timed and repaired at the core clock. scan_en gets more time
+# because it feeds every flop through its own buffer tree.
+set test_inputs [get_ports {test_mode scan_in[*]}]
+set_input_delay {*}$outside -max 450 $test_inputs
+set_input_delay {*}$outside -min 0 $test_inputs
+set_input_delay {*}$outside -max 300 [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
+set_output_delay {*}$outside -max 400 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

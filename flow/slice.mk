@@ -1,0 +1,84 @@
+# cavy_slice stages: synthesis, floorplan and placement
+# Each stage writes build/cavy_slice/STAGE/ with its database and a DEF, and
+# runs again only when the content of its inputs changes (scripts/stage.sh).
+
+CAVY_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+include $(CAVY_ROOT)/tools/flow.mk
+
+SLICE_BUILD ?= $(CAVY_ROOT)/build/cavy_slice
+KIT_DIR := $(CAVY_ROOT)/build/kit/asap7
+STAGE := $(CAVY_ROOT)/scripts/stage.sh
+SLICE_CONFIG := $(CAVY_ROOT)/flow/slice/config.mk
+SLICE_SDC := $(CAVY_ROOT)/constraints/cavy_slice.func.sdc
+SLICE_RTL := $(CAVY_ROOT)/rtl/common/cavy_pkg.sv \
+  $(filter-out %/cavy_pkg.sv,$(sort $(wildcard $(CAVY_ROOT)/rtl/common/*.sv))) \
+  $(sort $(wildcard $(CAVY_ROOT)/rtl/slice/*.sv))
+GUI_EXE ?= openroad
+SLICE_PICTURE_GROUPS := u_lane0.* u_lane1.* u_lane2.* u_lane3.* u_banks.* u_buffer.* u_command.*
+
+# the stock flow, one stage folder each
+slice_flow = $(PNR_FLOW) DESIGN_CONFIG=$(SLICE_CONFIG) DESIGN_HOME=$(CAVY_ROOT) \
+  PLATFORM_DIR=$(KIT_DIR) WORK_HOME=$(1) RESULTS_DIR=$(1) LOG_DIR=$(1)/logs \
+  REPORTS_DIR=$(1)/reports OBJECTS_DIR=$(1)/objects
+
+slice_report = PLATFORM_DIR=$(KIT_DIR) STAGE_ODB=$(1) STAGE_SDC=$(SLICE_SDC) \
+  STAGE_REPORTS=$(2) STAGE_TIMING=$(3) $(PNR_RUN) $(CAVY_ROOT)/flow/common/report_stage.tcl \
+  > $(2)/report.log 2>&1
+
+slice_def = $(call slice_flow,$(1)) $(2).odb.def && mv $(1)/$(2).odb.def $(1)/$(2).def
+
+.PHONY: slice-synth slice-floorplan slice-place slice-clean
+
+# synthesis: netlist, its database and the outline
+SLICE_SYNTH := $(SLICE_BUILD)/synth
+slice-synth: export SYNTH_TOP := cavy_slice
+slice-synth: export SYNTH_KIT := $(KIT_DIR)
+slice-synth: export SYNTH_OUT := $(SLICE_SYNTH)
+slice-synth: export SYNTH_SDC := $(SLICE_SDC)
+slice-synth: export SYNTH_RTL := $(SLICE_RTL)
+slice-synth:
+	@test -f $(KIT_DIR)/.stamp || { echo "Run scripts/setup_kit.sh first: $(KIT_DIR) is missing." >&2; exit 1; }
+	@$(STAGE) $(SLICE_SYNTH) '$(SYNTH_RUN) | $(PNR_FLOW)' '\
+	  $(SYNTH_RUN) > $(SLICE_SYNTH)/synth.log 2>&1 && \
+	  cp $(SYNTH_NETLIST_FILES) $(SLICE_SYNTH)/1_2_yosys.v && \
+	  cp $(SLICE_SDC) $(SLICE_SYNTH)/1_2_yosys.sdc && \
+	  $(call slice_flow,$(SLICE_SYNTH)) do-1_synth > $(SLICE_SYNTH)/flow.log 2>&1 && \
+	  $(call slice_def,$(SLICE_SYNTH),1_synth) >> $(SLICE_SYNTH)/flow.log 2>&1 && \
+	  $(call slice_report,$(SLICE_SYNTH)/1_synth.odb,$(SLICE_SYNTH)/reports,0)' \
+	  $(KIT_DIR)/.stamp $(SLICE_RTL) $(SLICE_SDC) $(SLICE_CONFIG) \
+	  $(CAVY_ROOT)/tools/synth.tcl $(CAVY_ROOT)/tools/flow.mk \
+	  $(CAVY_ROOT)/flow/slice/outline.tcl $(CAVY_ROOT)/flow/common/report_stage.tcl
+
+# floorplan: outline, scan flops, pins, SRAMs, taps and power grid
+SLICE_FLOORPLAN := $(SLICE_BUILD)/floorplan
+slice-floorplan: slice-synth
+	@$(STAGE) $(SLICE_FLOORPLAN) '$(PNR_FLOW)' '\
+	  cp $(SLICE_SYNTH)/1_synth.odb $(SLICE_SYNTH)/1_synth.sdc $(SLICE_SYNTH)/outline.mk $(SLICE_FLOORPLAN)/ && \
+	  $(call slice_flow,$(SLICE_FLOORPLAN)) do-floorplan > $(SLICE_FLOORPLAN)/flow.log 2>&1 && \
+	  $(call slice_def,$(SLICE_FLOORPLAN),2_floorplan) >> $(SLICE_FLOORPLAN)/flow.log 2>&1 && \
+	  $(call slice_report,$(SLICE_FLOORPLAN)/2_floorplan.odb,$(SLICE_FLOORPLAN)/reports,0)' \
+	  $(SLICE_SYNTH)/stamp $(SLICE_CONFIG) $(CAVY_ROOT)/tools/flow.mk \
+	  $(CAVY_ROOT)/constraints/alu_edge_pins.tsv $(CAVY_ROOT)/flow/common/scan_swap.tcl \
+	  $(CAVY_ROOT)/flow/slice/pins.tcl $(CAVY_ROOT)/flow/slice/macros.tcl \
+	  $(CAVY_ROOT)/flow/slice/taps.tcl $(CAVY_ROOT)/flow/slice/pdn.tcl
+
+# placement: global placement, scan stitching, repair, detailed placement
+SLICE_PLACE := $(SLICE_BUILD)/place
+slice-place: slice-floorplan
+	@$(STAGE) $(SLICE_PLACE) '$(PNR_FLOW) | $(GUI_EXE)' '\
+	  cp $(SLICE_FLOORPLAN)/2_floorplan.odb $(SLICE_FLOORPLAN)/2_floorplan.sdc $(SLICE_PLACE)/ && \
+	  $(call slice_flow,$(SLICE_PLACE)) do-place > $(SLICE_PLACE)/flow.log 2>&1 && \
+	  $(call slice_def,$(SLICE_PLACE),3_place) >> $(SLICE_PLACE)/flow.log 2>&1 && \
+	  $(call slice_report,$(SLICE_PLACE)/3_place.odb,$(SLICE_PLACE)/reports,1) && \
+	  PLATFORM_DIR=$(KIT_DIR) PICTURE_DEF=$(SLICE_PLACE)/3_place.def PICTURE_PNG=$(SLICE_PLACE)/3_place.png \
+	    PICTURE_GROUPS="$(SLICE_PICTURE_GROUPS)" \
+	    QT_QPA_PLATFORM=offscreen $(GUI_EXE) -no_init $(CAVY_ROOT)/flow/common/picture.tcl \
+	    > $(SLICE_PLACE)/picture.log 2>&1' \
+	  $(SLICE_FLOORPLAN)/stamp $(SLICE_CONFIG) $(SLICE_SDC) $(CAVY_ROOT)/tools/flow.mk \
+	  $(CAVY_ROOT)/flow/slice/place.tcl $(CAVY_ROOT)/flow/common/scan_stitch.tcl \
+	  $(CAVY_ROOT)/flow/common/place_repair.tcl \
+	  $(CAVY_ROOT)/flow/common/report_stage.tcl \
+	  $(CAVY_ROOT)/flow/common/picture.tcl
+
+slice-clean:
+	rm -rf $(SLICE_BUILD)

@@ -1,0 +1,43 @@
+# cavy_slice place and route settings
+# DESIGN_HOME (the repository root) and PLATFORM_DIR (the kit copy that
+# scripts/setup_kit.sh builds) come from flow/slice.mk.
+
+export DESIGN_NAME = cavy_slice
+export DESIGN_NICKNAME = cavy_slice
+export PLATFORM = asap7
+
+# cells and corners
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export SDC_FILE = $(DESIGN_HOME)/constraints/cavy_slice.func.sdc
+
+# synthesis database and outline
+export POST_SYNTH_TCL = $(DESIGN_HOME)/flow/slice/outline.tcl
+
+# floorplan
+-include $(RESULTS_DIR)/outline.mk
+export POST_FLOORPLAN_TCL = $(DESIGN_HOME)/flow/common/scan_swap.tcl
+export IO_CONSTRAINTS = $(DESIGN_HOME)/flow/slice/pins.tcl
+export MACRO_PLACEMENT_TCL = $(DESIGN_HOME)/flow/slice/macros.tcl
+export MACRO_PLACE_HALO = 2 2
+export TAPCELL_TCL = $(DESIGN_HOME)/flow/slice/taps.tcl
+export PDN_TCL = $(DESIGN_HOME)/flow/slice/pdn.tcl
+
+# routing layers
+# M6 and above belong to the top.
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M5
+
+# placement
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY_LB_ADDON = 0.05
+export PRE_GLOBAL_PLACE_TCL = $(DESIGN_HOME)/flow/slice/place.tcl
+export POST_GLOBAL_PLACE_TCL = $(DESIGN_HOME)/flow/common/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(DESIGN_HOME)/flow/common/place_repair.tcl
