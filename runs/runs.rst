@@ -1,0 +1,34 @@
+Cavy-RF runs
+============
+
+One row per run of the flow that reached a stage worth recording. Timing is
+at the slow corner (SS, 0.63 V, 100 C) with 5% derates and the
+specification's uncertainty; before the clock tree, clocks are ideal and
+hold is not repaired. Overflow is the global router's, DRC the detailed
+router's. Area is standard-cell area without taps and fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Date
+     - Commit
+     - Level
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - slice-place-1
+     - 2026-12-21
+     - 52d07c7
+     - slice
+     - placement
+     - +34.5
+     - 0
+     - -9.7 (ideal clocks)
+     - not run
+     - not run
+     - 12,107
