@@ -1,4 +1,4 @@
-# cavy_slice stages: synthesis, floorplan and placement
+# cavy_slice stages: synthesis, floorplan, placement, clock tree and global route
 # Each stage writes build/cavy_slice/STAGE/ with its database and a DEF, and
 # runs again only when the content of its inputs changes (scripts/stage.sh).
 
@@ -27,7 +27,7 @@ slice_report = PLATFORM_DIR=$(KIT_DIR) STAGE_ODB=$(1) STAGE_SDC=$(SLICE_SDC) \
 
 slice_def = $(call slice_flow,$(1)) $(2).odb.def && mv $(1)/$(2).odb.def $(1)/$(2).def
 
-.PHONY: slice-synth slice-floorplan slice-place slice-clean
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-grt slice-clean
 
 # synthesis: netlist, its database and the outline
 SLICE_SYNTH := $(SLICE_BUILD)/synth
@@ -79,6 +79,37 @@ slice-place: slice-floorplan
 	  $(CAVY_ROOT)/flow/common/place_repair.tcl \
 	  $(CAVY_ROOT)/flow/common/report_stage.tcl \
 	  $(CAVY_ROOT)/flow/common/picture.tcl
+
+# clock tree: tree, SRAM clocks on it, setup and hold repair
+SLICE_CTS := $(SLICE_BUILD)/cts
+slice-cts: slice-place
+	@$(STAGE) $(SLICE_CTS) '$(PNR_FLOW) | $(GUI_EXE)' '\
+	  cp $(SLICE_PLACE)/3_place.odb $(SLICE_PLACE)/3_place.sdc $(SLICE_CTS)/ && \
+	  $(call slice_flow,$(SLICE_CTS)) do-cts > $(SLICE_CTS)/flow.log 2>&1 && \
+	  $(call slice_def,$(SLICE_CTS),4_cts) >> $(SLICE_CTS)/flow.log 2>&1 && \
+	  $(call slice_report,$(SLICE_CTS)/4_cts.odb,$(SLICE_CTS)/reports,0) && \
+	  PLATFORM_DIR=$(KIT_DIR) PICTURE_DEF=$(SLICE_CTS)/4_cts.def PICTURE_PNG=$(SLICE_CTS)/4_cts.png \
+	    PICTURE_GROUPS="$(SLICE_PICTURE_GROUPS)" \
+	    QT_QPA_PLATFORM=offscreen $(GUI_EXE) -no_init $(CAVY_ROOT)/flow/common/picture.tcl \
+	    > $(SLICE_CTS)/picture.log 2>&1' \
+	  $(SLICE_PLACE)/stamp $(SLICE_CONFIG) $(SLICE_SDC) $(CAVY_ROOT)/tools/flow.mk \
+	  $(CAVY_ROOT)/flow/slice/cts.tcl $(CAVY_ROOT)/flow/slice/cts_repair.tcl \
+	  $(CAVY_ROOT)/flow/common/report_stage.tcl $(CAVY_ROOT)/flow/common/picture.tcl
+
+# global route: overflow by layer, congestion picture, timing on its wires
+SLICE_GRT := $(SLICE_BUILD)/grt
+slice-grt: slice-cts
+	@$(STAGE) $(SLICE_GRT) '$(PNR_FLOW)' '\
+	  cp $(SLICE_CTS)/4_cts.odb $(SLICE_CTS)/4_cts.sdc $(SLICE_GRT)/ && \
+	  $(call slice_flow,$(SLICE_GRT)) do-grt > $(SLICE_GRT)/flow.log 2>&1 && \
+	  $(call slice_def,$(SLICE_GRT),5_1_grt) >> $(SLICE_GRT)/flow.log 2>&1 && \
+	  $(call slice_report,$(SLICE_GRT)/5_1_grt.odb,$(SLICE_GRT)/reports,0) && \
+	  python3 $(CAVY_ROOT)/flow/common/congestion_picture.py $(SLICE_GRT)/reports/grt_gcells.csv \
+	    $(SLICE_GRT)/reports/grt_macros.csv $(SLICE_GRT)/5_1_grt_congestion.png \
+	    > $(SLICE_GRT)/picture.log 2>&1' \
+	  $(SLICE_CTS)/stamp $(SLICE_CONFIG) $(SLICE_SDC) $(CAVY_ROOT)/tools/flow.mk \
+	  $(CAVY_ROOT)/flow/slice/grt.tcl $(CAVY_ROOT)/flow/slice/grt_report.tcl \
+	  $(CAVY_ROOT)/flow/common/report_stage.tcl $(CAVY_ROOT)/flow/common/congestion_picture.py
 
 slice-clean:
 	rm -rf $(SLICE_BUILD)

@@ -32,3 +32,25 @@ router's. Area is standard-cell area without taps and fill.
      - not run
      - not run
      - 12,107
+   * - slice-grt-1
+     - 2026-12-21
+     - 4422bd7 and the new clock-tree and global-route stages
+     - slice
+     - global route
+     - -522.2 (-20.1 after the tree)
+     - -294,764
+     - -59.5 (+7.7 after the tree)
+     - 52,220
+     - not run
+     - 12,968
+   * - slice-grt-2
+     - 2026-12-21
+     - as slice-grt-1, with 2.16 um halo and row cut, mouth blockages, uniform density
+     - slice
+     - placement (stopped)
+     - +27.3 (ideal clocks)
+     - 0
+     - -8.8 (ideal clocks)
+     - 3,493 tracks over 115% (estimate)
+     - not run
+     - 12,068

@@ -24,7 +24,7 @@ export POST_SYNTH_TCL = $(DESIGN_HOME)/flow/slice/outline.tcl
 export POST_FLOORPLAN_TCL = $(DESIGN_HOME)/flow/common/scan_swap.tcl
 export IO_CONSTRAINTS = $(DESIGN_HOME)/flow/slice/pins.tcl
 export MACRO_PLACEMENT_TCL = $(DESIGN_HOME)/flow/slice/macros.tcl
-export MACRO_PLACE_HALO = 2 2
+export MACRO_PLACE_HALO = 2.16 2.16
 export TAPCELL_TCL = $(DESIGN_HOME)/flow/slice/taps.tcl
 export PDN_TCL = $(DESIGN_HOME)/flow/slice/pdn.tcl
 
@@ -41,3 +41,22 @@ export PLACE_DENSITY_LB_ADDON = 0.05
 export PRE_GLOBAL_PLACE_TCL = $(DESIGN_HOME)/flow/slice/place.tcl
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_HOME)/flow/common/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(DESIGN_HOME)/flow/common/place_repair.tcl
+
+# clock tree
+# The SRAM clock pins leave the tree builder and join the register tree
+# afterwards; the repair runs in the hook, after the SDC sees the tree.
+export CAVY_SDC = $(SDC_FILE)
+export PRE_CTS_TCL = $(DESIGN_HOME)/flow/slice/cts.tcl
+export POST_CTS_TCL = $(DESIGN_HOME)/flow/slice/cts_repair.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 25 \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 5
+export CAVY_SRAM_HOLD_MARGIN = 10
+
+# global route
+# Overflow is reported, not fatal, while the placement is judged.
+export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_HOME)/flow/slice/grt.tcl
+export POST_GLOBAL_ROUTE_TCL = $(DESIGN_HOME)/flow/slice/grt_report.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -allow_congestion -verbose
+export SKIP_INCREMENTAL_REPAIR = 1

@@ -18,5 +18,5 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
 # bank SRAMs
-define_pdn_grid -name sram -macro -cells fakeram_256x64 -halo 1.08 -voltage_domains CORE
+define_pdn_grid -name sram -macro -cells fakeram_256x64 -halo 2.16 -voltage_domains CORE
 add_pdn_connect -grid sram -layers {M4 M5}

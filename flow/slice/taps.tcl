@@ -6,7 +6,7 @@
 set tap_master $::env(TAP_CELL_NAME)
 set tap_distance 20
 set tap_reach 25
-set row_halo 1.08
+set row_halo 2.16
 
 tapcell \
   -distance $tap_distance \

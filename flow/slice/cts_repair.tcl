@@ -1,0 +1,64 @@
+# After the clock tree: SRAM clocks, port budgets, setup and hold repair
+
+# SRAM clock pins onto the register tree
+# Each SRAM takes the leaf net of the nearest register that the ungated tree
+# clocks, so it is clocked with the registers around it.
+set block [ord::get_db_block]
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  lassign [$inst getLocation] x y
+  lappend leaves [list $x $y $net]
+}
+foreach {name clock} $::cavy_sram_clocks {
+  set inst [$block findInst $name]
+  set iterm [$inst findITerm clk]
+  set box [$iterm getBBox]
+  set px [$box xCenter]
+  set py [$box yCenter]
+  set best {}
+  set best_distance inf
+  foreach leaf $leaves {
+    lassign $leaf x y net
+    set distance [expr {abs($x - $px) + abs($y - $py)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best $net
+    }
+  }
+  $iterm connect $best
+  utl::info FLW 962 [format "cts: %s clk on %s, %.1f um from its nearest register" \
+    $name [$best getName] [ord::dbu_to_microns $best_distance]]
+}
+
+# port budgets against the tree
+set ::clock_tree_built 1
+read_sdc $::env(CAVY_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+puts "cts_repair: before repair"
+report_clock_skew
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+# setup and hold
+# The SRAM inputs keep a further hold margin, on top of the flow's, for
+# their clock wire and the typical-only view.
+set sram_clocks [get_pins [lmap {name clock} $::cavy_sram_clocks { string cat $name /clk }]]
+set hold_uncertainty [expr {8 + $::env(CAVY_SRAM_HOLD_MARGIN)}]
+set_clock_uncertainty -hold $hold_uncertainty $sram_clocks
+repair_timing_helper
+unset_clock_uncertainty -hold $sram_clocks
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+puts "cts_repair: after repair"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
