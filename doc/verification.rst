@@ -74,7 +74,9 @@ their buses.
 The other agents work as follows. The texture unit offers the beats of each
 accepted fetch in acceptance order, one per mask bit from x to w, with random
 gaps, an optional delay before the first beat and, where a test asks for it,
-a wrong tag in place of a beat. The export consumer drives ``exp_ready``
+a wrong tag in place of a beat. A test can ask the dispatcher for idle
+cycles before a word, and stop the texture unit after a given number of
+beats. The export consumer drives ``exp_ready``
 randomly or holds it low. The register master runs four-phase accesses on
 ``clk_reg`` and shares the register port's reset. The L2 driver puts random
 data on ``l2_in`` every ``clk_fabric`` edge and checks ``l2_out`` two edges
@@ -124,11 +126,17 @@ from ``+period_ns`` (0.7407 ns by default), ``clk_fabric`` runs at 1 ns and
        several rows per bank
      - Normal operation, Issue order and the scoreboard, Picking a word
    * - ``order``
-     - order across queues within a wavefront
-     - Issue order and the scoreboard, Bank reads, Export
+     - order across queues within a wavefront, an ALU write followed by a
+       fetch, an export or a store of the same component, the scoreboard
+       compare at every dispatch gap, each wavefront alone at a bundle a
+       cycle, an export that holds 16 younger words of its wavefront while
+       the sequence numbers wrap, all 32 write IDs in flight
+     - Issue order and the scoreboard, Bank reads, Export, Write merge,
+       Result bypass, Throughput
    * - ``buffer``
      - result bypass windows, rows from three sources on one bank, the beat
-       wait bound, two writes of one component in program order
+       wait bound, a beat and a load row held by the drain limit in a
+       stream of bank reads, two writes of one component in program order
      - Result bypass, Write merge
    * - ``gm``
      - lane rules, bank conflicts, load after store, the window, load
@@ -200,7 +208,13 @@ The ``buffer`` run sends a texture beat for bank x into a long stream of
 bank x reads, with a bundle of the fetch's wavefront that reads the beat's
 register. It fails when that bundle reaches the ALU edge more than 47 cycles
 (40 for the row, 7 for the bundle) after the beat was accepted, or when a
-beat waits more than 40 cycles at the port.
+beat waits more than 40 cycles at the port. In a stream that reads a new
+register of one bank in every cycle, a beat or a load row for that bank
+must land within ``DRAIN_LIMIT`` + 11 cycles of entering the buffer: the
+beat's reader reaches the ALU edge at most 28 cycles after the beat (2 to
+the buffer, 19 there, 7 for the bundle), and ``gm_load_latency`` reads more
+than the figure of an unloaded load just before and at most 28 (9 and 19).
+The design gives 17 and 18.
 
 Directed cases
 --------------
@@ -246,6 +260,32 @@ Directed cases
      - reset checks of every run, ``reset_core`` with one-cycle resets
    * - texture beats waiting behind a long stream of reads of their bank
      - ``buffer_beat_wait_bound``
+   * - a bundle with no sources writing r0.x, then a fetch of r0.x whose
+       beat is offered at once and an export of r0.x, with 0 to 4 idle
+       dispatch cycles before the fetch: the export carries the beat
+     - ``order_alu_write_then_fetch``
+   * - a bundle writing r0.x, then an export of r0.x, or a store of r0.x
+       followed by a load and window reads, with 0 to 2 idle dispatch
+       cycles between
+     - ``order_alu_write_then_export``
+   * - a bundle writing r1.y, then a reader of r1.y after 0 to 10 idle
+       dispatch cycles
+     - ``scoreboard_same_edge_sweep``
+   * - 40 bundles of one wavefront alone, for each wavefront, at one a
+       cycle; an export blocked by ``exp_ready`` with 16 younger words of
+       its wavefront in all five queues, the last one writing the export's
+       source, at twelve places of the sequence numbers
+     - ``order_sequence_wrap``
+   * - eight fetches with their beats held, so that every write ID is
+       taken, then a word of another wavefront and a reader of one fetched
+       component; for each ID and each component it can serve (the first
+       fetch's mask shifts the components), with the fetching wavefront
+       and its registers changing from one round to the next
+     - ``scoreboard_all_write_ids``
+   * - a load row, a texture beat or both for one bank in a stream of
+       bundles that each read a new register of that bank, twice each so
+       that both buffer rows wait, for each bank
+     - ``buffer_drain_hold``
 
 Mutants judged unobservable
 ---------------------------

@@ -136,6 +136,7 @@ package cavy_ref_model_pkg;
     bit [127:0] word;
     tex_fetch fetch;
     int phase;
+    int gap;
   endclass
 
   // operands the ALU edge must show for one bundle

@@ -11,6 +11,7 @@ package cavy_stimulus_pkg;
     cavy_ref_model model;
     dispatch_item queue [$];
     int fetch_serial;
+    int pending_gap;
 
     // random mix, in percent
     int mix_alu = 60;
@@ -25,6 +26,7 @@ package cavy_stimulus_pkg;
       this.rng = rng;
       this.model = model;
       fetch_serial = 0;
+      pending_gap = 0;
     endfunction
 
     function bit [127:0] filler();
@@ -43,7 +45,14 @@ package cavy_stimulus_pkg;
       item.word = word;
       item.fetch = fetch;
       item.phase = phase;
+      item.gap = pending_gap;
+      pending_gap = 0;
       queue.push_back(item);
+    endfunction
+
+    // idle dispatch cycles before the next word
+    function void idle(int cycles);
+      pending_gap += cycles;
     endfunction
 
     // texture data names its wavefront, register, component, lane and fetch

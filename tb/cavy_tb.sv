@@ -12,6 +12,7 @@ module cavy_tb;
   localparam int ROW = LANES * DWORD;
   localparam real DRIVE_DELAY = 0.05;
   localparam int BEAT_WAIT_LIMIT = 40;
+  localparam int DRAIN_WAIT_LIMIT = DRAIN_LIMIT + 11;
   localparam int CLAUSE_LATENCY_LIMIT = 7;
   localparam int GM_LOAD_LATENCY_LIMIT = 9;
   localparam int HANG_CYCLES = 3000;
@@ -123,6 +124,7 @@ module cavy_tb;
   longint last_beat_cycle = 0;
   int tex_gap_pct = 0;
   bit tex_hold = 0;
+  longint tex_beat_limit = 64'h7FFF_FFFF_FFFF_FFFF;
   bit expect_tex_ready_low = 0;
 
   logic [31:0] delivered [LANES][SLOTS];
@@ -250,7 +252,11 @@ module cavy_tb;
 
     // dispatcher
     if (!(disp_valid === 1'b1 && !disp_taken)) begin
-      if (stim.queue.size() != 0 && !rng.chance(dispatch_gap_pct)) begin
+      if (stim.queue.size() != 0 && stim.queue[0].gap > 0) begin
+        stim.queue[0].gap--;
+        disp_valid = 0;
+        disp_clause = stim.filler();
+      end else if (stim.queue.size() != 0 && !rng.chance(dispatch_gap_pct)) begin
         disp_valid = 1;
         disp_clause = stim.queue[0].word;
       end else begin
@@ -266,7 +272,8 @@ module cavy_tb;
       tex_fetch fetch;
       int component;
       fetch = check.next_beat(component);
-      if (fetch != null && cycle >= fetch.ready_cycle && !tex_hold && !rng.chance(tex_gap_pct)) begin
+      if (fetch != null && cycle >= fetch.ready_cycle && !tex_hold && check.tex_beats_seen < tex_beat_limit
+          && !rng.chance(tex_gap_pct)) begin
         bit [23:0] tag;
         tag = tex_tag_of(fetch.wave, fetch.dst, component);
         if (fetch.bad_tag[component]) tag = tag ^ (24'h4 << rng.below(8)) ^ 24'h1;
@@ -825,6 +832,194 @@ module cavy_tb;
     wait_quiet();
   endtask
 
+  // ALU write of r0.x, then a fetch and an export of r0.x: the beat is the younger write
+  task automatic order_alu_write_then_fetch();
+    bit [7:0] src [SLOTS];
+    bit [5:0] dst [COMPONENTS];
+    $display("order_alu_write_then_fetch at core cycle %0d", cycle);
+    for (int gap = 0; gap <= 4; gap++) begin
+      for (int j = 0; j < SLOTS; j++) src[j] = src_zero(6'(rng.next()));
+      stim.no_dst(dst);
+      dst[0] = dst_reg(0);
+      stim.send_bundle(0, 0, src, dst);
+      stim.idle(gap);
+      stim.send_tex(0, 0, 4'h1);
+      stim.send_exp(0, 0, 4'h1);
+      wait_quiet();
+      if (model.regs[0][0][0][31:28] !== 4'hA) fail("r0.x of wave 0 does not hold texture data in the model");
+    end
+  endtask
+
+  // ALU write of r0.x, then an export or a store of r0.x right behind it
+  task automatic order_alu_write_then_export();
+    bit [7:0] src [SLOTS];
+    bit [5:0] dst [COMPONENTS];
+    $display("order_alu_write_then_export at core cycle %0d", cycle);
+    for (int gap = 0; gap <= 2; gap++) begin
+      for (int j = 0; j < SLOTS; j++) src[j] = (j == 0) ? src_reg(0, 0) : src_zero(6'(gap));
+      stim.no_dst(dst);
+      dst[0] = dst_reg(0);
+      stim.send_bundle(0, gap % 2, src, dst);
+      stim.idle(gap);
+      stim.send_exp(0, 0, 4'h1);
+      wait_quiet();
+    end
+
+    // store of r0.x, then a load and the window
+    for (int gap = 0; gap <= 2; gap++) begin
+      for (int j = 0; j < SLOTS; j++) src[j] = (j < 3) ? src_reg(4 + gap, 3 - j) : src_zero();
+      stim.no_dst(dst);
+      dst[0] = dst_reg(0);
+      stim.send_bundle(2, gap % 2, src, dst);
+      stim.idle(gap);
+      stim.send_gm(2, 1, 28, 1, 0, 0);
+      stim.send_gm(2, 0, 28, 1, 13, 2);
+      stim.send_exp(2, 13, 4'h4);
+      wait_quiet();
+      for (int l = 0; l < LANES; l += 5) window_check(model.regs[2][28][1][DWORD*l +: GM_ADDR_BITS]);
+    end
+  endtask
+
+  // writer of r1.y, then a reader of r1.y after 0 to 10 idle cycles
+  task automatic scoreboard_same_edge_sweep();
+    bit [7:0] src [SLOTS];
+    bit [5:0] dst [COMPONENTS];
+    $display("scoreboard_same_edge_sweep at core cycle %0d", cycle);
+    for (int j = 0; j < SLOTS; j++) src[j] = src_zero();
+    stim.no_dst(dst);
+    dst[1] = dst_reg(1);
+    stim.send_bundle(1, 1, src, dst);
+    for (int gap = 0; gap <= 10; gap++) begin
+      for (int j = 0; j < SLOTS; j++) src[j] = (j >= 3 && j < 6) ? src_reg(1, 1) : src_zero();
+      stim.no_dst(dst);
+      dst[1] = dst_reg(1);
+      stim.send_bundle(1, 1, src, dst);
+      stim.idle(gap);
+      for (int j = 0; j < SLOTS; j++) src[j] = (j % 4 == 1) ? src_reg(1, 1) : src_zero();
+      stim.no_dst(dst);
+      stim.send_bundle(1, gap % 2, src, dst);
+      wait_quiet();
+    end
+    stim.send_exp(1, 1, 4'h2);
+    wait_quiet();
+  endtask
+
+  // Each wavefront alone reaches a bundle a cycle, and an export that waits
+  // with 16 younger words of its wavefront queued behind it keeps its place
+  // while the sequence numbers wrap.
+  task automatic order_sequence_wrap();
+    bit [7:0] src [SLOTS];
+    bit [5:0] dst [COMPONENTS];
+    $display("order_sequence_wrap at core cycle %0d", cycle);
+    for (int w = 0; w < WAVES; w++) begin
+      int rate;
+      for (int i = 0; i < 40; i++) begin
+        for (int j = 0; j < SLOTS; j++) src[j] = src_zero(6'(rng.next()));
+        stim.no_dst(dst);
+        stim.send_bundle(w, i % 2, src, dst, 1 + w);
+      end
+      wait_quiet();
+      rate = check.phase_rate(1 + w);
+      if (rate < 100) fail($sformatf("wave %0d alone: operand rate %0d%%, expected 100%%", w, rate));
+    end
+
+    for (int round = 0; round < 12; round++) begin
+      int w, v;
+      w = 2 + round % 4;
+      v = 2 + (round + 1) % 4;
+      // other traffic, so that the numbers wrap at different places
+      for (int i = 0; i < 5 + 7 * round; i++) begin
+        stim.no_dst(dst);
+        stim.send_simple_bundle(i % 2 ? v : w, i % 2, i % 8, (i + 1) % 8, (i + 2) % 8, (i + 3) % 8, dst);
+      end
+      wait_quiet();
+      exp_hold = 1;
+      stim.send_exp(w, 10, 4'hF);
+      stim.send_exp(w, 11, 4'h1);
+      for (int i = 0; i < QUEUE_DEPTH; i++) begin
+        for (int j = 0; j < SLOTS; j++) src[j] = src_zero();
+        stim.no_dst(dst);
+        stim.send_bundle(w, 1, src, dst);
+      end
+      for (int i = 0; i < QUEUE_DEPTH; i++) stim.send_tex(w, 12 + i, 4'h1);
+      for (int i = 0; i < QUEUE_DEPTH; i++) stim.send_gm(w, 0, 28, 0, 16 + i, 1);
+      for (int i = 0; i < QUEUE_DEPTH - 1; i++) stim.send_exp(w, i, 4'h3);
+      for (int j = 0; j < SLOTS; j++) src[j] = (j < 3) ? src_reg(9, 0) : src_zero();
+      stim.no_dst(dst);
+      dst[0] = dst_reg(11);
+      stim.send_bundle(w, 0, src, dst);
+      wait_dispatched();
+      wait_cycles(40);
+      exp_hold = 0;
+      wait_quiet();
+    end
+  endtask
+
+  // All 32 write IDs in flight: eight fetches with their beats held take
+  // every ID, then a word of another wavefront and a reader of one fetched
+  // component, which must wait for its beat. The first fetch's mask sets
+  // which component each ID serves, and the fetching wavefront alternates.
+  task automatic scoreboard_all_write_ids();
+    bit [7:0] src [SLOTS];
+    bit [5:0] dst [COMPONENTS];
+    int a, b, rounds;
+    $display("scoreboard_all_write_ids at core cycle %0d", cycle);
+    b = 4;
+    rounds = 0;
+    for (int round = 0; round < COMPONENTS * WRITE_IDS; round++) begin
+      int id, offset, base, start, n, target_fetch, target_comp, held_beats;
+      bit [3:0] mask [8];
+      id = round % WRITE_IDS;
+      offset = (id - round / WRITE_IDS) & 3;
+      if (offset != 0 && id >= offset + 28) continue;
+      a = (rounds % 2) ? 5 : 3;
+      base = (rounds % 2) ? 12 : 0;
+      rounds++;
+      n = 0;
+      held_beats = 0;
+      target_fetch = 0;
+      target_comp = 0;
+      for (int f = 0; f < 8; f++) begin
+        mask[f] = (f == 0 && offset != 0) ? 4'((1 << offset) - 1) : 4'hF;
+        for (int c = 0; c < COMPONENTS; c++)
+          if (mask[f][c]) begin
+            if (n == id) begin
+              target_fetch = f;
+              target_comp = c;
+            end
+            n++;
+          end
+        if (f < 4) held_beats += $countones(mask[f]);
+      end
+      start = int'(check.tex_beats_seen);
+      tex_hold = 1;
+      for (int f = 0; f < 8; f++) begin
+        stim.send_tex(a, base + f, mask[f]);
+        if (f == (target_fetch < 4 ? 3 : 7)) begin
+          for (int j = 0; j < SLOTS; j++) src[j] = src_zero();
+          stim.no_dst(dst);
+          stim.send_bundle(b, 1, src, dst);
+          for (int j = 0; j < SLOTS; j++)
+            src[j] = (j % 4 == target_comp) ? src_reg(base + target_fetch, target_comp) : src_zero();
+          stim.send_bundle(a, 0, src, dst);
+        end
+      end
+      wait_dispatched();
+      if (target_fetch >= 4) begin
+        // the first four fetches complete, the last four stay open
+        tex_beat_limit = start + held_beats;
+        tex_hold = 0;
+      end
+      wait_cycles(30);
+      tex_hold = 0;
+      tex_beat_limit = 64'h7FFF_FFFF_FFFF_FFFF;
+      wait_quiet(10);
+    end
+    for (int r = 0; r < 8; r++) stim.send_exp(3, r, 4'hF);
+    for (int r = 12; r < 20; r++) stim.send_exp(5, r, 4'hF);
+    wait_quiet();
+  endtask
+
   task automatic test_order();
     setup_world(2, 5, 12, 0);
     order_load_then_alu_read();
@@ -832,6 +1027,11 @@ module cavy_tb;
     order_load_overwrites_queued_read();
     order_export_then_fetch_same_register();
     order_twelve_rows_then_fetch();
+    order_alu_write_then_fetch();
+    order_alu_write_then_export();
+    scoreboard_same_edge_sweep();
+    order_sequence_wrap();
+    scoreboard_all_write_ids();
     check_registers("order");
   endtask
 
@@ -948,11 +1148,67 @@ module cavy_tb;
     wait_quiet();
   endtask
 
+  // A load row, a texture beat or both for one bank arrive in a stream of
+  // bundles that read a new register of that bank in every cycle. Each row
+  // waits in the buffer, holds the bank after DRAIN_LIMIT cycles and lands.
+  // A reader of the row's register shows when it landed, and the load
+  // latency counts the wait. Two passes of each kind use both buffer rows.
+  task automatic buffer_drain_hold();
+    bit [7:0] src [SLOTS];
+    bit [5:0] dst [COMPONENTS];
+    bit [31:0] unloaded, latency;
+    int beat_reader;
+    $display("buffer_drain_hold at core cycle %0d", cycle);
+    for (int c = 0; c < COMPONENTS; c++)
+      for (int pass = 0; pass < 5; pass++) begin
+        bit with_load, with_beat;
+        int phase;
+        with_load = pass != 2 && pass != 3;
+        with_beat = pass >= 2;
+        phase = 6 + pass;
+        check.phase_count[phase] = 0;
+        if (with_load) begin
+          wait_quiet();
+          stim.send_gm(0, 0, 28, 0, 21, c);
+          wait_quiet();
+          reg_read(REG_GM_LOAD_LATENCY, unloaded);
+        end
+        if (with_beat) stim.send_tex(0, 20, 4'(1 << c), 10 + 3 * pass);
+        if (with_load) stim.send_gm(0, 0, 28, 0, 22, c);
+        stim.no_dst(dst);
+        for (int j = 0; j < SLOTS; j++) src[j] = (j == c) ? src_reg(with_beat ? 20 : 22, c) : src_zero();
+        stim.send_bundle(0, 0, src, dst, phase);
+        for (int i = 0; i < 100; i++) begin
+          for (int j = 0; j < SLOTS; j++)
+            src[j] = (j == 0) ? src_reg((i + pass) % 8, c) : src_temp((i + j) % TEMPS_PER_CONTEXT, j % 4);
+          stim.no_dst(dst);
+          stim.send_bundle(1, 1, src, dst);
+        end
+        stim.send_exp(0, 20 + 2 * with_load, 4'(1 << c));
+        wait_quiet();
+        if (with_beat) begin
+          beat_reader = int'(check.phase_first[phase] - last_beat_cycle);
+          $display("bank %0d busy: beat to its reader %0d cycles", c, beat_reader);
+          if (beat_reader > 2 + DRAIN_WAIT_LIMIT + CLAUSE_LATENCY_LIMIT)
+            fail($sformatf("beat for bank %0d behind reads: its reader came %0d cycles after it, limit %0d", c,
+                           beat_reader, 2 + DRAIN_WAIT_LIMIT + CLAUSE_LATENCY_LIMIT));
+        end
+        if (with_load) begin
+          reg_read(REG_GM_LOAD_LATENCY, latency);
+          $display("bank %0d busy: load latency %0d, unloaded %0d", c, latency, unloaded);
+          if (latency <= unloaded || latency > GM_LOAD_LATENCY_LIMIT + DRAIN_WAIT_LIMIT)
+            fail($sformatf("load for bank %0d behind reads: gm_load_latency %0d, expected %0d .. %0d", c, latency,
+                           unloaded + 1, GM_LOAD_LATENCY_LIMIT + DRAIN_WAIT_LIMIT));
+        end
+      end
+  endtask
+
   task automatic test_buffer();
     setup_world(0, 5, 8);
     buffer_bypass_windows();
     buffer_bank_row_mix();
     buffer_beat_wait_bound();
+    buffer_drain_hold();
     buffer_write_order();
     check_registers("buffer");
   endtask
