@@ -52,7 +52,8 @@ later raised the cases R1 to R6 (second table).
      - A group memory load took 9 or 10 cycles.
      - high
      - The return crossbar loads the slice's write register directly;
-       arbitration and selection in separate stages; 8 cycles.
+       arbitration and selection in separate stages. A later placement
+       needed the spare cycle for the grant decodes, so a load takes 9.
      - ``measure_gm_load_latency``, ``gm_latency_with_conflicts``
    * - 6
      - The request crossbar stage (lane 0 to bank 15, about 465 um) needed

@@ -255,31 +255,37 @@ edge n. E0 is the edge at which the word is accepted.
      - lane request register in the top, above its slice
    * - E6
      - operand registers drive the ALU edge
-     - second lane request register and bank grants
+     - second lane request register, with each lane's bank decoded and the
+       lanes compared pairwise
    * - E7
      -
-     - group memory SRAM samples the granted request
+     - bank grants
    * - E8
      -
-     - per-lane return registers, loaded by the return crossbar
+     - group memory SRAM samples the granted request
    * - E9
      -
-     - slice write register
+     - per-lane return registers, loaded by the return crossbar
    * - E10
+     -
+     - slice write register
+   * - E11
      -
      - register bank write in each slice
 
 The clause latency is 6 cycles, from the accepting edge E0 to the edge E6 that
-loads the operand registers (limit 7). The group memory load latency is 8
-cycles, from the issuing edge E2 to the bank write at E10 (limit 9). Both hold
+loads the operand registers (limit 7). The group memory load latency is 9
+cycles, from the issuing edge E2 to the bank write at E11 (limit 9). Both hold
 with an empty pipeline, no bank conflict and a free bank port. A bench that
 samples the ports at rising edges sees ``alu_op_valid`` high at the edge after
 the one that loads the operand registers, so it subtracts one. The load
 latency is not visible at the ports: the top measures it for every load and
 keeps the last figure in the ``gm_load_latency`` register.
 
-The spare cycle on each path is kept for a transport register if the layout
-needs one. Back-pressure, bank conflicts and a busy write port add cycles. A
+The clause path keeps its spare cycle for a transport register if the layout
+needs one. The group memory path has spent its spare cycle on the register
+of bank decodes and lane comparisons, which keeps the grant cycle short
+across the lane request registers above the four slices. Back-pressure, bank conflicts and a busy write port add cycles. A
 bundle with *n* command cycles adds n - 1. A load whose lanes fall on *m*
 rows of one group memory bank adds m - 1, and a load whose row finds its bank
 busy waits in the write buffer until the bank is free.
@@ -369,7 +375,7 @@ after the ALU row. The fetch opens at c + 6, ``tex_ready`` (a register) can
 first be high in the cycle after c + 7, the beat is accepted at c + 8, enters
 the write register at c + 9 and meets the ALU row at c + 10, where the ALU
 row has the port and the beat goes to the buffer. A load issued at c + 6
-writes at c + 14. This margin is exactly zero for the texture path, so any
+writes at c + 15. This margin is exactly zero for the texture path, so any
 change that shortens the path from fetch issue to bank write must add a
 guard that keeps a write-register or buffered row off the port while an ALU
 row of the same bank row is due.
@@ -421,9 +427,12 @@ ignored.
 A group memory word reads its address component (and, for a store, its data
 component) two edges after issue. The slices send these rows to the top
 unregistered, and the top registers them per lane above each slice. The
-request crossbar is split: in one cycle the grants are computed from the bank
-fields of all 16 lanes and registered beside each bank, and in the next the
-granted row and data are selected and sampled by the SRAM.
+request crossbar is split in three cycles. In the first, the word moves to the
+second request register, and each lane's bank is decoded and every pair of
+lanes is compared (same bank, same row, same dword), all registered with the
+word. In the second, the grants are computed from these registered
+comparisons and the pending lanes and registered beside each bank. In the
+third, the granted row and data are selected and sampled by the SRAM.
 
 Lanes that hit one row of a bank share one access. Lanes on different rows of
 one bank are served in lane order, one row a cycle. A store is a
@@ -436,9 +445,11 @@ A load completes for all 16 lanes before its data returns. The return
 crossbar sits on the SRAM outputs and loads a 32-bit return register for each
 lane in the cycle after the lane's access, so lanes served in earlier rounds
 simply wait there. The return registers load the slices' write registers
-directly, and each slice writes one full bank row. A load is not granted in
-the cycle right after another load's last round, so the second of two
-back-to-back loads takes 9 cycles. At most ``GM_CREDITS`` (2) group memory words are between issue
+directly, and each slice writes one full bank row. A word moves to the second
+request register only in the cycle after the last round of the word before
+it, or for a store in the cycle after that, and is granted in the next. So a
+load is never granted in the cycle right after another load's last round,
+and the second of two back-to-back loads takes 10 cycles. At most ``GM_CREDITS`` (2) group memory words are between issue
 and their last grant, which is the number of lane request registers, so a
 request register is never overwritten.
 

@@ -1,9 +1,10 @@
 // Group memory grants. A word waits in the first lane request register until
-// the second one is free, moves there with its first round of grants and is
-// then served from its pending-lane mask. In each round a bank takes the row
-// of its lowest pending lane together with every pending lane on that row, so
-// rows of one bank are served in lane order, one a cycle. No grant is made
-// while a finished load row waits for the sequencer.
+// the second one is free. It moves there with each lane's bank decoded and
+// the lanes compared pairwise, and from the next cycle it is served from its
+// pending-lane mask on these registered comparisons. In each round a bank
+// takes the row of its lowest pending lane together with every pending lane
+// on that row, so rows of one bank are served in lane order, one a cycle. No
+// grant is made while a finished load row waits for the sequencer.
 module cavy_gm_grant
   import cavy_pkg::*;
 #(
@@ -12,6 +13,7 @@ module cavy_gm_grant
 (
   input  logic clk,
   input  logic reset,
+  input  logic scan_en,
 
   // words into the first register
   input  logic issue_valid,
@@ -23,9 +25,8 @@ module cavy_gm_grant
   output logic load_first,
   output logic malformed_done,
 
-  // lane addresses of both registers
+  // lane addresses of the first register
   input  logic [LANES-1:0][GM_ADDR_BITS-1:0] first_address,
-  input  logic [LANES-1:0][GM_ADDR_BITS-1:0] second_address,
   output logic load_second,
   output logic [LANES-1:0] keep,
 
@@ -51,77 +52,100 @@ module cavy_gm_grant
   logic second_store;
   logic second_window;
   logic [TARGET_BITS-1:0] second_target;
+  logic second_busy;
   logic [LANES-1:0] pending;
-  logic from_second;
-  logic [GM_BANKS-1:0] write_busy;
+  logic [LANES-1:0] write_wait;
 
   logic transfer;
-  logic load_tail;
   logic store_tail;
-  logic word_store;
-  logic word_window;
-  logic [TARGET_BITS-1:0] word_target;
+  logic pair_clock;
   logic [LANES-1:0] first_lanes;
-  logic [LANES-1:0] request_lanes;
-  logic [LANES-1:0][GM_ADDR_BITS-1:0] address;
+  logic [LANES-1:0][GM_BANKS-1:0] first_bank;
+  logic [LANES-1:0][LANES-1:0] first_same_bank;
+  logic [LANES-1:0][LANES-1:0] first_same_row;
+  logic [LANES-1:0][GM_BANKS-1:0] second_bank;
+  logic [LANES-1:0][LANES-1:0] second_same_bank;
+  logic [LANES-1:0][LANES-1:0] second_same_row;
+
   logic [LANES-1:0] available;
-  logic [LANES-1:0][LANES-1:0] same_bank;
-  logic [LANES-1:0][LANES-1:0] same_row;
-  logic [LANES-1:0][LANES-1:0] same_dword;
   logic [LANES-1:0] leader;
   logic [LANES-1:0] served;
   logic [LANES-1:0] remaining;
+  logic [LANES-1:0] bank_led;
+  logic [LANES-1:0] write_wait_next;
   logic [LANES-1:0] pending_next;
   logic [GM_BANKS-1:0][LANES-1:0] grant_next;
-  logic [GM_BANKS-1:0] bank_served;
 
-  // The round after a load's last round would reach the return registers
-  // while the row is still offered, so a load is not granted in it. The word
-  // of a store's last round stays for the cycle in which its data is merged.
-  assign load_tail = round_valid && round_last && !round_store;
+  // The word of a store's last round stays for the cycle in which its data
+  // is merged.
   assign store_tail = round_valid && round_store;
 
-  // request source
-  assign transfer = !from_second && first_valid && !first_malformed && !hold && !store_tail;
+  // The second register is empty in the transfer cycle, so no round is made
+  // in it. This also keeps a load's round off the cycle after another load's
+  // last round, whose row is then still offered.
+  assign transfer = !second_busy && first_valid && !first_malformed && !hold && !store_tail;
   assign first_lanes = first_window ? LANES'(1) : '1;
-  assign request_lanes = from_second ? pending : (transfer ? first_lanes : '0);
-  assign word_store = from_second ? second_store : first_store;
-  assign word_window = from_second ? second_window : first_window;
-  assign word_target = from_second ? second_target : first_target;
 
   assign load_first = issue_valid || window_start;
   assign load_second = transfer;
   assign malformed_done = first_valid && first_malformed;
 
-  // A bank whose store read was granted last edge writes in the cycle this
-  // round would access it, so its lanes wait one more round.
+  // bank decode and lane pairs of the first register, indexed [upper][lower]
   always_comb begin
+    first_bank = '0;
+    first_same_bank = '0;
+    first_same_row = '0;
     for (int lane = 0; lane < LANES; lane++) begin
-      address[lane] = from_second ? second_address[lane] : first_address[lane];
-      available[lane] = request_lanes[lane] && !hold && !(load_tail && !word_store) && !write_busy[address[lane][3:0]];
+      first_bank[lane][first_address[lane][3:0]] = 1'b1;
     end
-  end
-
-  // lane pairs, indexed [upper][lower]
-  always_comb begin
-    same_bank = '0;
-    same_row = '0;
-    same_dword = '0;
     for (int upper = 1; upper < LANES; upper++) begin
       for (int lower = 0; lower < upper; lower++) begin
-        same_bank[upper][lower] = address[upper][3:0] == address[lower][3:0];
-        same_row[upper][lower] = same_bank[upper][lower] && address[upper][12:5] == address[lower][12:5];
-        same_dword[upper][lower] = same_row[upper][lower] && address[upper][4] == address[lower][4];
+        first_same_bank[upper][lower] = first_address[upper][3:0] == first_address[lower][3:0];
+        first_same_row[upper][lower] = first_same_bank[upper][lower] && first_address[upper][12:5] == first_address[lower][12:5];
       end
     end
   end
+
+  // highest lane wins a dword of a store
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      keep[lane] = 1'b1;
+      for (int upper = lane + 1; upper < LANES; upper++) begin
+        if (first_lanes[upper] && first_address[upper] == first_address[lane]) begin
+          keep[lane] = 1'b0;
+        end
+      end
+    end
+  end
+
+  // comparisons move with the word
+  cavy_clock_gate u_pair_gate (
+    .clk       (clk),
+    .enable    (transfer),
+    .scan_en   (scan_en),
+    .gated_clk (pair_clock)
+  );
+
+  always_ff @(posedge pair_clock) begin
+    second_bank <= first_bank;
+    for (int upper = 1; upper < LANES; upper++) begin
+      for (int lower = 0; lower < upper; lower++) begin
+        second_same_bank[upper][lower] <= first_same_bank[upper][lower];
+        second_same_row[upper][lower] <= first_same_row[upper][lower];
+      end
+    end
+  end
+
+  // Lanes left on a bank that a store round read wait one round, because
+  // the bank writes in the cycle their access would take.
+  assign available = pending & ~write_wait & {LANES{!hold}};
 
   // lowest available lane of each bank
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       leader[lane] = available[lane];
       for (int lower = 0; lower < lane; lower++) begin
-        if (available[lower] && same_bank[lane][lower]) begin
+        if (available[lower] && second_same_bank[lane][lower]) begin
           leader[lane] = 1'b0;
         end
       end
@@ -133,46 +157,46 @@ module cavy_gm_grant
     for (int lane = 0; lane < LANES; lane++) begin
       served[lane] = leader[lane];
       for (int lower = 0; lower < lane; lower++) begin
-        if (leader[lower] && same_row[lane][lower] && available[lane]) begin
+        if (leader[lower] && second_same_row[lane][lower] && available[lane]) begin
           served[lane] = 1'b1;
         end
       end
     end
   end
 
-  // highest lane wins a dword of a store
+  // A leader is the lowest pending lane of its bank, so the lanes it leaves
+  // on its bank lie above it.
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      keep[lane] = 1'b1;
-      for (int upper = lane + 1; upper < LANES; upper++) begin
-        if (first_lanes[upper] && same_dword[upper][lane]) begin
-          keep[lane] = 1'b0;
+      bank_led[lane] = 1'b0;
+      for (int lower = 0; lower < lane; lower++) begin
+        if (leader[lower] && second_same_bank[lane][lower]) begin
+          bank_led[lane] = 1'b1;
         end
       end
     end
   end
 
-  // A bank is served exactly when one of its lanes leads.
+  assign write_wait_next = bank_led & {LANES{second_store}};
+
   always_comb begin
     for (int bank = 0; bank < GM_BANKS; bank++) begin
-      bank_served[bank] = 1'b0;
       for (int lane = 0; lane < LANES; lane++) begin
-        grant_next[bank][lane] = served[lane] && address[lane][3:0] == 4'(bank);
-        bank_served[bank] |= leader[lane] && address[lane][3:0] == 4'(bank);
+        grant_next[bank][lane] = served[lane] && second_bank[lane][bank];
       end
     end
   end
 
-  assign remaining = request_lanes & ~served;
-  assign pending_next = remaining | replay;
+  assign remaining = pending & ~served;
+  assign pending_next = remaining | replay | (first_lanes & {LANES{transfer}});
 
   // word and round state
   always_ff @(posedge clk) begin
     if (reset) begin
       first_valid <= 1'b0;
       pending <= '0;
-      from_second <= 1'b0;
-      write_busy <= '0;
+      second_busy <= 1'b0;
+      write_wait <= '0;
       grant <= '0;
       round_valid <= 1'b0;
       round_lanes <= '0;
@@ -183,8 +207,8 @@ module cavy_gm_grant
         first_valid <= 1'b0;
       end
       pending <= pending_next;
-      from_second <= |pending_next;
-      write_busy <= bank_served & {GM_BANKS{word_store}};
+      second_busy <= |pending_next;
+      write_wait <= write_wait_next;
       grant <= grant_next;
       round_valid <= |served;
       round_lanes <= served;
@@ -204,10 +228,10 @@ module cavy_gm_grant
       second_window <= first_window;
       second_target <= first_target;
     end
-    round_store <= word_store;
-    round_window <= word_window;
+    round_store <= second_store;
+    round_window <= second_window;
     round_last <= remaining == '0;
-    round_target <= word_target;
+    round_target <= second_target;
   end
 
 endmodule

@@ -1,9 +1,9 @@
 // The group memory holds 32 KB in 16 dword-interleaved banks. A word's lane
-// requests are registered above each slice, granted bank by bank in rounds,
-// read (or read, merged and written back for a store) and returned to the
-// sequencer as one register row. Words complete in issue order, and the
-// register window runs as a one-lane word while the sequencer holds both
-// credits.
+// requests are registered above each slice, compared pairwise as the word
+// moves to the second register, granted bank by bank in rounds, read (or
+// read, merged and written back for a store) and returned to the sequencer
+// as one register row. Words complete in issue order, and the register
+// window runs as a one-lane word while the sequencer holds both credits.
 module cavy_group_memory
   import cavy_pkg::*;
 (
@@ -159,6 +159,7 @@ module cavy_group_memory
   ) u_grant (
     .clk             (clk),
     .reset           (reset),
+    .scan_en         (scan_en),
     .issue_valid     (gm_issue_valid),
     .issue_store     (gm_issue_store),
     .issue_malformed (gm_issue_malformed),
@@ -168,7 +169,6 @@ module cavy_group_memory
     .load_first      (load_first),
     .malformed_done  (malformed_done),
     .first_address   (first_address),
-    .second_address  (second_address),
     .load_second     (load_second),
     .keep            (keep),
     .hold            (hold),

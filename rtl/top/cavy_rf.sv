@@ -57,6 +57,11 @@ module cavy_rf
   logic reset_core;
   logic reset_fabric;
   logic reset_reg;
+  logic reset_core_next;
+  logic reset_fabric_next;
+  logic reset_reg_next;
+  logic reset_fabric_east_q;
+  logic reset_fabric_east;
   logic slice_reset_q;
   logic [2:0] reset_history;
   logic alu_op_gate;
@@ -117,24 +122,27 @@ module cavy_rf
 
   // reset synchronizers
   cavy_reset_sync u_reset_sync_core (
-    .clk       (clk_core),
-    .rst_n     (rst_core_n),
-    .test_mode (test_mode),
-    .reset     (reset_core)
+    .clk        (clk_core),
+    .rst_n      (rst_core_n),
+    .test_mode  (test_mode),
+    .reset      (reset_core),
+    .reset_next (reset_core_next)
   );
 
   cavy_reset_sync u_reset_sync_fabric (
-    .clk       (clk_fabric),
-    .rst_n     (rst_fabric_n),
-    .test_mode (test_mode),
-    .reset     (reset_fabric)
+    .clk        (clk_fabric),
+    .rst_n      (rst_fabric_n),
+    .test_mode  (test_mode),
+    .reset      (reset_fabric),
+    .reset_next (reset_fabric_next)
   );
 
   cavy_reset_sync u_reset_sync_reg (
-    .clk       (clk_reg),
-    .rst_n     (rst_reg_n),
-    .test_mode (test_mode),
-    .reset     (reset_reg)
+    .clk        (clk_reg),
+    .rst_n      (rst_reg_n),
+    .test_mode  (test_mode),
+    .reset      (reset_reg),
+    .reset_next (reset_reg_next)
   );
 
   // The slices take their reset one edge after the top, and register it
@@ -365,13 +373,23 @@ module cavy_rf
     .data_out (l2_middle)
   );
 
+  // Stage 2 and the output gate lie far east of the fabric reset
+  // synchronizer, so they take a copy of its output from beside them. The
+  // copy loads the synchronizer's first stage, so it changes on the same
+  // edges, and test_mode bypasses it the same way.
+  always_ff @(posedge clk_fabric) begin
+    reset_fabric_east_q <= reset_fabric_next;
+  end
+
+  assign reset_fabric_east = test_mode ? !rst_fabric_n : reset_fabric_east_q;
+
   cavy_l2_stage u_l2_stage2 (
     .clk      (clk_fabric),
-    .reset    (reset_fabric),
+    .reset    (reset_fabric_east),
     .data_in  (l2_middle),
     .data_out (l2_last)
   );
 
-  assign l2_out = l2_last & {L2_BITS{!reset_fabric}};
+  assign l2_out = l2_last & {L2_BITS{!reset_fabric_east}};
 
 endmodule
