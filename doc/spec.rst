@@ -628,4 +628,16 @@ Parameters
 Sizes and outline
 -----------------
 
-To be completed from the first synthesis.
+The first synthesis of the slice, with every register kept, gave 57,960
+cells at four temporaries per context, 68,106 at five and 81,811 at six. Five
+comes nearest the planned 70,000, so ``TEMPS_PER_CONTEXT`` is 5. The top's own
+logic came to 65,181 cells, a third above the plan's 40,000 to 50,000, mostly
+in the sequencer's scoreboard and export buffer and in the group memory
+crossbars. Both are within the sign-off ceilings of 140,000 and 90,000
+cells.
+
+Both levels start at 57% utilization. The slice outline is 134.784 x 224.64
+um and the die 565.92 x 282.96 um, with 8.928 um channels between the slices
+and a north strip of 58.32 um for the 42 um group memory SRAMs. The
+derivations are in the implementation notes (Cavy-RF implementation,
+"Outline", and Cavy-RF top implementation, "Outline").
