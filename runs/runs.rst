@@ -54,3 +54,14 @@ router's. Area is standard-cell area without taps and fill.
      - 3,493 tracks over 115% (estimate)
      - not run
      - 12,068
+   * - slice-grt-3
+     - 2026-12-21
+     - 099e2f1 with ALU pins between the SRAM columns and lane bands above them (not kept)
+     - slice
+     - global route
+     - -338.5 (-86.8 after the tree)
+     - -831,627
+     - -10.8 FF, +9.5 SS (+0.9 after the tree)
+     - 205,539
+     - not run
+     - 13,256

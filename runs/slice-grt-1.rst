@@ -25,8 +25,9 @@ Global route, layer adjustment 0.25 on M2-M5 (``reports/grt_overflow.txt``)::
   M3        1475136    1398562   94.8%     24547     17542
   M4        1104480     927743   84.0%      2891      2438
   M5        1106352     939959   85.0%     22915     18274
-  [WARNING GRT-9012] 55% of the die asks for more than detailed routing
-  can fill, up to 141% near (16.0, 52.4) um.
+
+The router's summary: 55% of the die asks for more than detailed routing can
+fill, up to 141% near (16.0, 52.4) um.
 
 The overflow is vertical (M3 and M5). The picture
 (``grt/5_1_grt_congestion.png``) shows three causes. (1) The north

@@ -11,11 +11,10 @@ fill the band at y 60 to 100 um. Utilization is unchanged: 57.0% outline.
 Database: ``build/cavy_slice_runs/grt-2/place``.
 
 The placement estimate came out worse, so the run was stopped in the clock
-tree stage and not taken to global route::
-
-  [WARNING GRT-9042] ... The tightest area, (111.7, 54.7) (114.0, 57.0) um,
-  asks for 135% ...; 52% of the die asks for over 100%, and what passes
-  115% adds up to 3493 tracks, 40 gcell edges lack tracks.
+tree stage and not taken to global route. The placement estimate put the
+tightest area at (111.7, 54.7) to (114.0, 57.0) um, asking for 135%; 52% of
+the die asked for over 100%, what passes 115% added up to 3,493 tracks, and
+40 gcell edges lacked tracks.
 
 The hot spot only moved 3 um west, to the edge of the blockage: the ALU
 wires of the north lanes still have to pass the column corner, and keeping
