@@ -92,6 +92,12 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
 [[timing.port]]
+name = "clk_core"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
 name = "*"
 modes = ["shift"]
 input_ns = [0.0, 3.0]
