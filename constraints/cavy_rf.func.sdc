@@ -1,0 +1,136 @@
+# Cavy-RF top, functional mode (times in ps, loads in fF)
+
+# The sign-off port procedures are read where they are installed. Synthesis reads the file without
+# it, and then every port counts from its clock as given.
+if {[file exists /opt/signoff/sdc.tcl]} {
+  source /opt/signoff/sdc.tcl
+} elseif {[info commands at_mean_arrival] eq ""} {
+  proc at_mean_arrival {clock} { list -clock $clock }
+}
+
+set core_period 740
+set fabric_period 1000
+set reg_period 10000
+set crossing_bound 740
+
+# clocks
+create_clock -name clk_core -period $core_period [get_ports clk_core]
+create_clock -name clk_fabric -period $fabric_period [get_ports clk_fabric]
+create_clock -name clk_reg -period $reg_period [get_ports clk_reg]
+
+set_clock_uncertainty -setup 22 [get_clocks clk_core]
+set_clock_uncertainty -setup 30 [get_clocks {clk_fabric clk_reg}]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The group memory SRAMs have a typical view only, so they take 10% either way.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
+
+# Scan is off in functional mode, with the shift enable and the reset bypass
+# held low.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+set core [at_mean_arrival clk_core]
+set fabric [at_mean_arrival clk_fabric]
+set reg [at_mean_arrival clk_reg]
+
+# dispatch
+set dispatch_in [get_ports {disp_valid disp_clause[*]}]
+set_input_delay {*}$core -max 330 $dispatch_in
+set_input_delay {*}$core -min 0 $dispatch_in
+set_output_delay {*}$core -max 330 [get_ports disp_ready]
+set_output_delay {*}$core -min 0 [get_ports disp_ready]
+
+# ALU edge
+set alu_in [get_ports {alu_result[*] alu_res_valid[*]}]
+set alu_out [get_ports {alu_operand[*] alu_op_valid[*]}]
+set_input_delay {*}$core -max 260 $alu_in
+set_input_delay {*}$core -min 0 $alu_in
+set_output_delay {*}$core -max 260 $alu_out
+set_output_delay {*}$core -min 0 $alu_out
+
+# texture return
+set texture_in [get_ports {tex_valid tex_data[*] tex_tag[*]}]
+set_input_delay {*}$core -max 370 $texture_in
+set_input_delay {*}$core -min 0 $texture_in
+set_output_delay {*}$core -max 370 [get_ports tex_ready]
+set_output_delay {*}$core -min 0 [get_ports tex_ready]
+
+# export
+set export_out [get_ports {exp_valid exp_data[*]}]
+set_input_delay {*}$core -max 370 [get_ports exp_ready]
+set_input_delay {*}$core -min 0 [get_ports exp_ready]
+set_output_delay {*}$core -max 370 $export_out
+set_output_delay {*}$core -min 0 $export_out
+
+# L2 pass-through
+set_input_delay {*}$fabric -max 500 [get_ports {l2_in[*]}]
+set_input_delay {*}$fabric -min 0 [get_ports {l2_in[*]}]
+set_output_delay {*}$fabric -max 500 [get_ports {l2_out[*]}]
+set_output_delay {*}$fabric -min 0 [get_ports {l2_out[*]}]
+
+# register port
+set register_in [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
+set register_out [get_ports {reg_ack reg_rdata[*]}]
+set_input_delay {*}$reg -max 5000 $register_in
+set_input_delay {*}$reg -min 0 $register_in
+set_output_delay {*}$reg -max 5000 $register_out
+set_output_delay {*}$reg -min 0 $register_out
+
+# scan ports
+set_input_delay {*}$core -max 450 [get_ports {scan_in[*]}]
+set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core -max 400 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+
+# The scan ports carry data only in shift, which the shift constraints time,
+# so their functional paths are not timed.
+set_false_path -from [get_ports {scan_in[*]}]
+set_false_path -to [get_ports {scan_out[*]}]
+
+# The reset pins are asynchronous and reach their domains only through the
+# reset synchronizers, so only the path to each first stage is bounded.
+foreach {pin domain} {rst_core_n core rst_fabric_n fabric rst_reg_n reg} {
+  set_input_delay {*}[set $domain] 0 [get_ports $pin]
+  set sync_inputs [get_pins u_reset_sync_${domain}.stage1*/D]
+  set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports $pin] -to $sync_inputs
+  set_false_path -hold -from [get_ports $pin] -to $sync_inputs
+}
+
+# The slices' reset bypass follows test_mode, which holds it off here, but
+# the timer still sees a path from the pin through the mux.
+set_false_path -from [get_ports rst_core_n] -to [get_pins {u_slice*/rst_core_n}]
+
+# Request and abort acknowledge of the register port cross into the core
+# through two-flop synchronizers.
+set core_sync_inputs [get_pins u_core_regs.u_*_sync.stage1*/D]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_reg] -to $core_sync_inputs
+set_false_path -hold -from [get_clocks clk_reg] -to $core_sync_inputs
+
+# Acknowledge and abort flag of the core cross into the port the same way.
+set port_sync_inputs [get_pins u_reg_port.u_*_sync.stage1*/D]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_core] -to $port_sync_inputs
+set_false_path -hold -from [get_clocks clk_core] -to $port_sync_inputs
+
+# Address, write data and direction are held by the port while its request
+# is up, and the core reads them only after the synchronized request.
+set held_request [get_pins {u_reg_port.core_write*/CLK u_reg_port.core_address*/CLK u_reg_port.core_wdata*/CLK}]
+set_max_delay $crossing_bound -ignore_clock_latency -from $held_request -to [get_clocks clk_core]
+set_false_path -hold -from $held_request -to [get_clocks clk_core]
+
+# Read data is held by the core while its acknowledge is up, and the port
+# samples it only after the synchronized acknowledge.
+set held_reply [get_pins {u_core_regs.core_rdata*/CLK}]
+set_max_delay $crossing_bound -ignore_clock_latency -from $held_reply -to [get_clocks clk_reg]
+set_false_path -hold -from $held_reply -to [get_clocks clk_reg]

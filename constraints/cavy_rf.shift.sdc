@@ -1,0 +1,122 @@
+# Cavy-RF top, scan shift mode (times in ps, loads in fF)
+
+# The sign-off port procedures are read where they are installed. Synthesis reads the file without
+# it, and then every port counts from its clock as given.
+if {[file exists /opt/signoff/sdc.tcl]} {
+  source /opt/signoff/sdc.tcl
+} elseif {[info commands at_mean_arrival] eq ""} {
+  proc at_mean_arrival {clock} { list -clock $clock }
+}
+
+set shift_period 10000
+set port_budget 3000
+set crossing_bound 740
+
+# clocks
+# The tester runs every clock port at 100 MHz in shift.
+create_clock -name clk_core -period $shift_period [get_ports clk_core]
+create_clock -name clk_fabric -period $shift_period [get_ports clk_fabric]
+create_clock -name clk_reg -period $shift_period [get_ports clk_reg]
+
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The group memory SRAMs have a typical view only, so they take 10% either way.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
+
+# Shift holds the scan enable high, and test_mode takes the reset
+# synchronizers out of the reset paths.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+set core [at_mean_arrival clk_core]
+set fabric [at_mean_arrival clk_fabric]
+set reg [at_mean_arrival clk_reg]
+
+proc port_budget {clock inputs outputs budget} {
+  if {[llength $inputs]} {
+    set_input_delay {*}$clock -max $budget $inputs
+    set_input_delay {*}$clock -min 0 $inputs
+  }
+  if {[llength $outputs]} {
+    set_output_delay {*}$clock -max $budget $outputs
+    set_output_delay {*}$clock -min 0 $outputs
+  }
+}
+
+# core ports
+# The reset pin drives the core's resets straight through the bypass here.
+port_budget $core \
+  [get_ports {rst_core_n disp_valid disp_clause[*] alu_result[*] alu_res_valid[*] \
+    tex_valid tex_data[*] tex_tag[*] exp_ready test_mode scan_en}] \
+  [get_ports {disp_ready alu_operand[*] alu_op_valid[*] tex_ready exp_valid exp_data[*]}] \
+  $port_budget
+
+# L2 pass-through
+port_budget $fabric [get_ports {rst_fabric_n l2_in[*]}] [get_ports {l2_out[*]}] $port_budget
+
+# register port
+port_budget $reg [get_ports {rst_reg_n reg_req reg_write reg_addr[*] reg_wdata[*]}] \
+  [get_ports {reg_ack reg_rdata[*]}] $port_budget
+
+# scan chains
+# Each chain keeps to one clock domain, and its ports count from that
+# domain's clock. The domain is that of the flop on the chain's scan_out.
+# The slices' chains and unstitched ports go with the core clock.
+proc chain_outputs {clock} {
+  set found {}
+  foreach cell [all_registers -cells -clock $clock] {
+    set nets [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+    foreach port [get_ports -quiet -of_objects $nets] {
+      if {[string match scan_out* [get_full_name $port]]} { lappend found [get_full_name $port] }
+    }
+  }
+  return $found
+}
+
+set chain_ports [dict create core {} fabric [chain_outputs clk_fabric] reg [chain_outputs clk_reg]]
+foreach port [get_ports {scan_out[*]}] {
+  set name [get_full_name $port]
+  if {$name ni [concat [dict get $chain_ports fabric] [dict get $chain_ports reg]]} {
+    dict lappend chain_ports core $name
+  }
+}
+dict for {domain outputs} $chain_ports {
+  if {![llength $outputs]} continue
+  set inputs [lmap name $outputs { string map {scan_out scan_in} $name }]
+  port_budget [set $domain] [get_ports $inputs] [get_ports $outputs] $port_budget
+}
+
+# Request and abort acknowledge of the register port cross into the core
+# through two-flop synchronizers, as in functional mode.
+set core_sync_inputs [get_pins u_core_regs.u_*_sync.stage1*/D]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_reg] -to $core_sync_inputs
+set_false_path -hold -from [get_clocks clk_reg] -to $core_sync_inputs
+
+# Acknowledge and abort flag of the core cross into the port the same way.
+set port_sync_inputs [get_pins u_reg_port.u_*_sync.stage1*/D]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_core] -to $port_sync_inputs
+set_false_path -hold -from [get_clocks clk_core] -to $port_sync_inputs
+
+# Address, write data and direction are held by the port while its request
+# is up, and the core reads them only after the synchronized request.
+set held_request [get_pins {u_reg_port.core_write*/CLK u_reg_port.core_address*/CLK u_reg_port.core_wdata*/CLK}]
+set_max_delay $crossing_bound -ignore_clock_latency -from $held_request -to [get_clocks clk_core]
+set_false_path -hold -from $held_request -to [get_clocks clk_core]
+
+# Read data is held by the core while its acknowledge is up, and the port
+# samples it only after the synchronized acknowledge.
+set held_reply [get_pins {u_core_regs.core_rdata*/CLK}]
+set_max_delay $crossing_bound -ignore_clock_latency -from $held_reply -to [get_clocks clk_reg]
+set_false_path -hold -from $held_reply -to [get_clocks clk_reg]

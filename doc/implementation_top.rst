@@ -1,0 +1,399 @@
+Cavy-RF top implementation
+==========================
+
+The top ``cavy_rf`` is placed and routed as one block. The four slices come
+in as hardened macros, each with an abstract LEF and a timing model of its
+own placed layout, and the sixteen group memory SRAMs (``fakeram_256x64``) are
+placed as macros beside the top's own cells. The top routes on M2 to M7, and
+it owns M6 and M7 over the slices, which route on M1 to M5. The flow is the
+stock place and route flow with the hooks in ``flow/top/`` and the stage
+targets of ``flow/top.mk``. The tools that run each step are listed in
+``tools/``.
+
+Figures below come from the runs named with them. ``top-synth``,
+``top-floorplan`` and ``top-place`` write ``build/cavy_rf/synth``,
+``floorplan`` and ``place``, each with its ``stamp``.
+
+Top
+---
+
+Outline
+~~~~~~~
+
+The die is a 2:1 rectangle. The four slices stand along its south edge, slice
+0 at the west edge, with equal channels between them, and the north strip
+above the slices holds the SRAMs and the top's logic. The outline follows
+from two sizes: the slice outline, which the slice flow fixes, and the top's
+own area, which is counted from the synthesized netlist with every flop at the
+size of its scan twin (``flow/top/outline.tcl``).
+
+.. list-table:: Outline from the synthesized netlist (``top-synth``,
+   ``build/cavy_rf/synth/outline.mk``)
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Slice outline
+     - 134.784 x 224.64 um, 30,278 um\ :sup:`2` each
+   * - Top's own cells (12,418 flops as scan flops)
+     - 10,621 um\ :sup:`2`
+   * - Group memory SRAMs, 16 x 16.72 x 42 um
+     - 11,236 um\ :sup:`2`
+   * - Top's area at 57% utilization
+     - 38,345 um\ :sup:`2`
+   * - Die area (slices plus the top's area)
+     - 159,457 um\ :sup:`2`, so 564.7 um wide at 2:1
+   * - Die, on a 2.16 um step
+     - 565.92 x 282.96 um
+   * - Channels between slices
+     - 8.928 um
+   * - North strip
+     - 58.32 um
+   * - Top's utilization of the die less the slices
+     - 56.0% of 39,021 um\ :sup:`2`
+
+The die width is rounded up to a multiple of 2.16 um, so that the height is a
+whole number of row pairs. The channels take the width that the slices leave,
+split in three and rounded down to 0.288 um, the step that keeps each slice's
+ALU pins on the top's M3 and M5 tracks. A die that would need channels over
+12 um is held at that width and reported by the outline script, and so is a
+strip under 50 um. In this run the area alone asked for a die 564.7 um wide,
+so the channels came out at 8.928 um, between the 8 um of the plan and the
+12 um limit, and the strip at 58.32 um.
+
+The top's netlist holds 65,181 cells, of which 12,418 are flops, 228 are
+buffers and 60 are clock gates (``top-synth``, with the slices as black
+boxes). That is a third over the 40,000 to 50,000 cells of the plan. The
+export buffer (2,587 flops), the two L2 stages (1,152 flops) and the two ALU
+queues (880 flops each) make up most of the flops.
+
+North strip
+~~~~~~~~~~~
+
+The SRAMs stand in eight mirrored pairs, banks 2k and 2k+1, with their pin
+edges facing across a shared pin channel 10 um wide. Bank 2k is mirrored
+(``MY``) so that its pins face east. The pairs are spread evenly over the
+strip east of the first 120 um, which is kept for the sequencer, dispatch and
+the register port beside their pins on the west edge. Each SRAM is centred in
+the strip's height, which leaves a band of 8.16 um above and below it.
+
+Regions hold the logic that belongs beside one macro:
+
+.. list-table:: Regions (``flow/top/l2_stages.tcl``, ``flow/top/regions.tcl``)
+   :header-rows: 1
+
+   * - Region
+     - Place
+     - Cells
+   * - ``bank_pairK``
+     - pin channel of SRAM pair k
+     - the two banks' output and merge registers and the gates that drive
+       the SRAM pins
+   * - ``lane_requestS``
+     - 4.32 um band just above slice s, over the span of its north pins
+     - lane request registers of slice s
+   * - ``l2_stage1``, ``l2_repeaters``, ``l2_stage2``
+     - channels 0, 1 and 2, above their foot
+     - the L2 stages (below)
+   * - ``alu_validC``
+     - the lowest 6.48 um of channel c
+     - the gates that clear ``alu_op_valid`` in reset
+
+The placer keeps every other cell out of a region, so the regions are small.
+The bank logic sits by its SRAM because the SRAM outputs are weak and the
+store merge runs from an SRAM's outputs back to its own inputs. The lane
+request registers take the group memory rows, which leave the slices
+unregistered with a budget of 180 ps.
+
+Channels
+~~~~~~~~
+
+The channels are 8.928 um wide. Rows stop 1.08 um short of each macro, which
+leaves 6.77 um of rows. The stock tap command leaves narrow rows beside
+macros without taps, so the tap script checks every row piece and adds taps
+where none lies within 25 um (``flow/slice/taps.tcl``, shared with the
+slice).
+
+Pins
+~~~~
+
+.. list-table:: Pin placement (``flow/top/pins.tcl``)
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Layers
+   * - South
+     - ``alu_operand``, ``alu_op_valid``, ``alu_result``, ``alu_res_valid``
+     - M3 and M5, each a copy of the slice pin it meets
+   * - North
+     - ``tex_data`` and ``exp_data`` bits of lane l, interleaved above lane l
+     - M5
+   * - North, above the sequencer
+     - ``tex_valid``, ``tex_ready``, ``tex_tag``, ``exp_valid``, ``exp_ready``
+     - M7
+   * - West, beside the strip (south to north)
+     - scan chains, ``test_mode``, ``scan_en``, resets, clocks, register port,
+       dispatch
+     - M4
+   * - West, beside the slices
+     - ``l2_in``
+     - M6
+   * - East, beside the slices
+     - ``l2_out``, each bit level with its ``l2_in`` bit
+     - M6
+
+The slices sit on the die's south edge, so each ALU pin of the top has the
+layer and the shape of the slice pin under it, as mapped by
+``constraints/alu_edge_pins.tsv``, and the two meet by abutment. No row lies
+near these pins, so the ALU nets are kept from every repair, and they carry
+no port buffer. Every other switching port gets a buffer beside its pin, and
+the L2 ports get theirs in the channel of their stage.
+
+L2 pass-through
+~~~~~~~~~~~~~~~
+
+The 576-bit bus runs over the slices on M6. Its first stage
+(``u_l2_stage1``) is held in channel 0, between slices 0 and 1, and its
+second stage (``u_l2_stage2``) with the output gates in channel 2. The
+floorplan puts a repeater (``l2_repeater_N``) on each bit between the stages
+and holds them in channel 1. Each hop then spans one slice, about 144 um.
+After global placement each repeater is moved level with its two ends,
+because the placer spreads them along the channel by density alone. The
+fabric reset synchronizer sits in channel 2, beside the output gates that
+clear ``l2_out`` in reset.
+
+The nets of a hop cross a slice, where no row lies, so a buffer that a repair
+puts on them would land in the strip and lead the wire there and back. These
+nets are therefore kept from the repairs once the repeaters are in place.
+
+Power grid
+~~~~~~~~~~
+
+.. list-table:: Supply layers (``flow/top/pdn.tcl``)
+   :header-rows: 1
+
+   * - Layer
+     - Use
+     - Width, pitch
+   * - M1, M2
+     - rails along the top's rows
+     - 0.018 um, 0.54 um
+   * - M5
+     - straps in the strip and the channels
+     - 0.12 um, a pair every 5.4 um
+   * - M8, M9
+     - straps over the whole die, the supply pins
+     - 1.6 um, VDD and VSS alternating every 20 um
+
+Each rail's M8 and M9 straps lie 40 um apart, the pitch of the chip grid's
+feed points. Via stacks join M8 to the top's M5 straps and to the slices' M5
+supply straps, which the slices expose as pins. The top's M5 straps cross the
+SRAMs' M4 supply rails and are joined to them. The stacks above M5 use a cut
+pitch of 0.114 um, because the default via arrays break the V6 and V8 spacing
+rules. The platform gives M8 and M9 no resistance, so the kit copy of
+``scripts/setup_kit.sh`` adds it to the RC script.
+
+Clocks and constraints
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Clocks (``constraints/cavy_rf.func.sdc``)
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Setup uncertainty
+     - Hold uncertainty
+   * - ``clk_core``
+     - 740 ps
+     - 22 ps
+     - 8 ps
+   * - ``clk_fabric``
+     - 1,000 ps
+     - 30 ps
+     - 8 ps
+   * - ``clk_reg``
+     - 10,000 ps
+     - 30 ps
+     - 8 ps
+
+Timing is at SS, 0.63 V and 100 C, with 5% derates on cells and nets, and
+10% on the SRAMs, whose only view is typical. Port delays count from the
+mean clock arrival at the top's registers. Each interface has the budget of
+the locked limits: the ALU edge 260 ps, dispatch 330 ps, texture and export
+370 ps, the L2 ports 500 ps and the register port 5 ns.
+
+The three clocks are asynchronous, and only the register port crosses
+between them. Each crossing is bounded by ``set_max_delay`` of 740 ps with
+``-ignore_clock_latency`` and has no hold check:
+
+.. list-table:: Crossings
+   :header-rows: 1
+
+   * - From
+     - To
+     - Why it is safe
+   * - ``rst_core_n``, ``rst_fabric_n``, ``rst_reg_n``
+     - first stage of each reset synchronizer
+     - the pins reach their domains through the synchronizers only
+   * - ``clk_reg``
+     - first stages in ``u_core_regs``
+     - request and abort acknowledge, two-flop synchronizers
+   * - ``clk_core``
+     - first stages in ``u_reg_port``
+     - acknowledge and abort flag, two-flop synchronizers
+   * - address, write data and direction held in ``u_reg_port``
+     - ``clk_core``
+     - held while the request is up, read after the synchronized request
+   * - read data held in ``u_core_regs``
+     - ``clk_reg``
+     - held while the acknowledge is up, read after the synchronized
+       acknowledge
+
+The synchronizers are found by their instance names in the netlist. The scan
+flops are swapped in during the floorplan, which rebuilds every flop, so the
+floorplan hook reads the constraints again after the swap.
+
+In functional mode ``scan_en`` and ``test_mode`` are held at 0. The slices'
+reset comes through a mux that ``test_mode`` holds on the top's reset
+register, but the timer still sees a path from ``rst_core_n`` through it,
+which is declared false. The scan ports carry their own delays and are
+declared false in this mode, since only shift uses them.
+
+In shift mode (``constraints/cavy_rf.shift.sdc``) all three clocks run at
+10 ns, ``scan_en`` and ``test_mode`` are held at 1, and every port has 3 ns.
+The reset pins then drive their domains through the bypass and are timed as
+inputs. Each scan chain counts from the clock of the flop on its
+``scan_out``, and the slices' chains from ``clk_core``.
+
+Placement
+~~~~~~~~~
+
+The top was placed at 740 ps and timed at SS with placement parasitics and
+ideal clocks, after the flow's timing repair (``top-place``, stamp
+``b25e9739``, reports in ``build/cavy_rf/place/reports``, picture
+``build/cavy_rf/place/3_place.png``). It misses the clock by far:
+
+.. list-table:: Placed results
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Worst setup slack
+     - -848 ps
+   * - Total negative slack
+     - -824 ns, 3,228 endpoints
+   * - Worst hold slack
+     - +21.6 ps
+   * - Cells (buffers)
+     - 108,544 (42,274)
+   * - SLVT share
+     - 12.6%
+   * - Top's cells, taps and SRAMs over the die less the slices
+     - 71.1%
+
+Nearly all of the miss lies in the group memory, whose crossbars span the
+strip within one cycle. The worst paths run from
+``u_group_memory.u_grant.from_second`` through the lane request registers of
+all four slices to the grant registers (``u_grant.grant[*]``), and the
+picture shows why: the lane request registers must sit above their slices,
+up to 540 um apart, and each grant depends on all of them. The report lines
+read::
+
+    -848.0  u_group_memory.u_grant.from_second$_DFF_P_/QN  u_group_memory.u_grant.grant[220]$_DFF_P_/D
+    -647.5  u_group_memory.u_banks ... -> u_group_memory.u_return   (512 endpoints)
+    -623.9  u_group_memory.u_lane_request0 ... -> u_group_memory.u_banks   (1,065 endpoints)
+
+.. list-table:: Groups of failing paths (final run)
+   :header-rows: 1
+
+   * - From
+     - To
+     - Worst
+     - Cause
+   * - ``u_grant``
+     - ``u_grant``, lane request keep bits
+     - -848 ps
+     - one-cycle grants over all 16 lanes, whose registers span the strip
+   * - bank output registers
+     - return registers
+     - -648 ps
+     - return crossbar across the strip
+   * - lane request registers
+     - SRAM address and data pins
+     - -624 ps
+     - request crossbar and store merge across the strip
+   * - core reset
+     - ``alu_op_valid``
+     - -477 ps
+     - reset gate after the slice's output, with no row near the pin
+   * - ``u_export``
+     - ``u_export``
+     - -337 ps
+     - one beat select fanning out to 512 registers across the strip
+   * - fabric reset
+     - ``l2_out``
+     - -292 ps
+     - reset gate on 576 outputs after the last L2 register
+   * - dispatch port, ``u_accept``
+     - ``u_accept``, scoreboard
+     - -289 ps
+     - logic before and after the input register
+   * - sequencer
+     - slice ``cmd_word``
+     - -200 ps
+     - logic after the issue register, up to 450 um from the slices
+
+These causes sit in the RTL, and each can use the spare cycle that the
+specification keeps for a transport register on the clause and group memory
+paths. The floorplan takes what it can: the regions hold the bank logic by
+its SRAMs, the lane request registers by their slices and the L2 bits in
+their channels.
+
+.. list-table:: Placement runs, in order
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Worst slack
+     - Buffers
+   * - 1
+     - stock port buffers, slice views from the slice's floorplan
+     - -2,037 ps
+     - 92,764
+   * - 2
+     - ALU edge pin to pin, port buffers by the top's own hook
+     - -1,609 ps
+     - 68,078
+   * - 3
+     - slice views from the placed slice, ALU nets kept from the floorplan
+       repair
+     - -947 ps
+     - 45,082
+   * - 4
+     - global placement without timing
+     - -1,568 ps
+     - 36,960
+   * - 5
+     - bank and lane request regions, fabric reset by stage 2, no SLVT
+       buffers
+     - -841 ps
+     - 44,206
+   * - 6
+     - repeaters levelled with their ends, new slice outline
+     - -848 ps
+     - 42,274
+
+In run 1 the stock port buffers put a buffer on every ALU net. Under the
+slices there are no rows, so each one landed in the strip or a channel, and
+the nets ran up to 230 um there and back. The ALU nets are now left alone
+from the floorplan on. Timing-driven global placement buffered the long
+strip nets before the cells had spread and left chains of small buffers, so
+it is off from run 4. Run 4 lost time only on the fabric reset, which run 5
+cured by moving the synchronizer beside stage 2. Runs 1 to 5 used the earlier
+slice outline of 138.24 x 233.28 um, and the RTL changed between some of the
+runs, so the rows compare causes rather than exact figures.
+
+The repair still adds about four buffers on each long net of the strip, at
+some 30 um spacing, which costs about 1 ps for each um of wire. Clock trees,
+routing, scan stitching of the top's chains and hold at FF are not run yet.

@@ -1,0 +1,50 @@
+# cavy_rf: place and route settings
+# DESIGN_HOME is the repository root, PLATFORM_DIR the kit copy of
+# scripts/setup_kit.sh and SLICE_VIEWS the slice's views; flow/top.mk gives
+# all three.
+
+export DESIGN_NAME = cavy_rf
+export DESIGN_NICKNAME = cavy_rf
+export PLATFORM = asap7
+
+# cells, macros and corners
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(SLICE_VIEWS)/cavy_slice.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(SLICE_VIEWS)/cavy_slice_SS.lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(SLICE_VIEWS)/cavy_slice_SS.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(SLICE_VIEWS)/cavy_slice_FF.lib
+export SDC_FILE = $(DESIGN_HOME)/constraints/cavy_rf.func.sdc
+
+# synthesis database and outline
+export POST_SYNTH_TCL = $(DESIGN_HOME)/flow/top/outline.tcl
+
+# floorplan
+-include $(RESULTS_DIR)/outline.mk
+export PRE_FLOORPLAN_TCL = $(DESIGN_HOME)/flow/top/prepare.tcl
+export POST_FLOORPLAN_TCL = $(DESIGN_HOME)/flow/top/floorplan.tcl
+export IO_CONSTRAINTS = $(DESIGN_HOME)/flow/top/pins.tcl
+export MACRO_PLACEMENT_TCL = $(DESIGN_HOME)/flow/top/macros.tcl
+export MACRO_PLACE_HALO = 1 1
+export TAPCELL_TCL = $(DESIGN_HOME)/flow/slice/taps.tcl
+export PDN_TCL = $(DESIGN_HOME)/flow/top/pdn.tcl
+
+# routing layers
+# The top routes up to M7 and owns M6 and M7 over the slices.
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+
+# placement
+# Timing-driven global placement buffered the long strip nets before the
+# cells had spread, and left chains of small buffers along them, so timing
+# is left to the repairs after it.
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY = 0.62
+export DONT_BUFFER_PORTS = 1
+export PRE_GLOBAL_PLACE_TCL = $(DESIGN_HOME)/flow/top/port_buffers.tcl
+export POST_GLOBAL_PLACE_TCL = $(DESIGN_HOME)/flow/top/placed.tcl
+export PRE_RESIZE_TCL = $(DESIGN_HOME)/flow/top/prepare.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(DESIGN_HOME)/flow/top/prepare.tcl

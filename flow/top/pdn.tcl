@@ -1,0 +1,36 @@
+# Top power grid
+# Rails on M1 and M2 along the top's rows, M5 straps in the strip and the
+# channels, and M8 and M9 straps over the whole die as the supply pins. Via
+# stacks join M8 to the top's M5 straps and to the slices' M5 supply straps.
+# The top's M5 straps join the SRAMs' M4 supply pins where they cross them.
+
+# supply nets
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# rows and straps
+# The M8 and M9 straps alternate VDD and VSS every 20 um, so that each rail
+# lies under the chip grid's feed points on their 40 um pitch.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.5
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 18.4 -pitch 40 -offset 9.2
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 18.4 -pitch 40 -offset 9.2
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+
+# The default via arrays break the V6 and V8 spacing rules, so every stack
+# above M5 gets a cut pitch of 0.114 um.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.114
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# slices
+define_pdn_grid -name slices -macro -cells cavy_slice -halo 1.08 -voltage_domains CORE
+add_pdn_connect -grid slices -layers {M5 M8} -cut_pitch 0.114
+
+# group memory SRAMs
+define_pdn_grid -name sram -macro -cells fakeram_256x64 -halo 1.08 -voltage_domains CORE
+add_pdn_connect -grid sram -layers {M4 M5}

@@ -1,0 +1,115 @@
+# Regions for the logic that belongs beside one macro
+# Each SRAM pair's shared pin channel holds the two banks' own registers and
+# the gates that drive the SRAM pins, since the SRAM outputs are weak and the
+# merge path runs from an SRAM's outputs back to its inputs.
+#
+# The group memory rows leave a slice unregistered, so the lane request
+# registers of slice s are held in a band just above its north pins, with the
+# registered bank decodes of its four lanes (16 bits a lane), which are loaded
+# from them.
+#
+# The gate that clears alu_op_valid[s] in reset is held at the foot of the
+# channel nearest the slice's pin, since no row lies beside the pin itself.
+# The placer keeps every other cell out of a region, so the regions are kept
+# small.
+
+source [file dirname [info script]]/plan.tcl
+
+set block [ord::get_db_block]
+lassign [::plan::die_size] die_width die_height
+lassign [::plan::slice_size] slice_width slice_height
+set row_halo 1.08
+set band 4.32
+
+proc region_group {block name box} {
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}[lmap value $box { ord::microns_to_dbu $value }]
+  odb::dbGroup_create $region $name
+}
+
+# bank logic in the pin channels
+set banks {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[regexp {^u_group_memory\.u_banks\.g_bank\\?\[(\d+)\\?\]\.} $name -> bank]} {
+    dict lappend banks [expr {$bank / 2}] $inst
+  } elseif {[regexp {^u_group_memory\.u_banks\.u_bank(\d+)\.} $name -> bank]} {
+    set sram_height [ord::dbu_to_microns [[$inst getMaster] getHeight]]
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+        dict lappend banks [expr {$bank / 2}] {*}[::plan::private_cone $input 2]
+      }
+    }
+  }
+}
+dict for {pair cells} $banks {
+  lassign [::plan::pair_channel $pair $die_width $die_height $slice_height $sram_height] west bottom east top
+  set group [region_group $block bank_pair$pair \
+    [list [expr {$west + $row_halo}] $bottom [expr {$east - $row_halo}] $top]]
+  foreach cell [lsort -unique $cells] { $group addInst $cell }
+  utl::info FLW 987 "regions: [llength [lsort -unique $cells]] cells in the pin channel of SRAM pair $pair"
+}
+
+# lane request registers above the slice's north pins
+set master [::plan::slice_master]
+set height [$master getHeight]
+set pins_west 1e9
+set pins_east 0
+foreach mterm [$master getMTerms] {
+  foreach mpin [$mterm getMPins] {
+    foreach shape [$mpin getGeometry] {
+      if {[$shape yMax] == $height} {
+        set pins_west [expr {min($pins_west, [ord::dbu_to_microns [$shape xMin]])}]
+        set pins_east [expr {max($pins_east, [ord::dbu_to_microns [$shape xMax]])}]
+      }
+    }
+  }
+}
+for {set index 0} {$index < 4} {incr index} {
+  set west [::plan::slice_x $index $die_width $slice_width]
+  set bottom [expr {$slice_height + $row_halo}]
+  set group [region_group $block lane_request$index \
+    [list [expr {$west + $pins_west}] $bottom [expr {$west + $pins_east}] [expr {$bottom + $band}]]]
+  set count 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match u_group_memory.u_lane_request$index.* $name]} {
+      $group addInst $inst
+      incr count
+    } elseif {[regexp {^u_group_memory\.u_grant\.second_bank\\?\[(\d+)\\?\]} $name -> bit] && $bit / 64 == $index} {
+      $group addInst $inst
+      incr count
+    }
+  }
+  utl::info FLW 985 "regions: $count lane request cells above slice $index"
+}
+
+# ALU valid gates at the foot of the nearest channel
+set channel [::plan::channel $die_width $slice_width]
+set feet {}
+# The ports are not placed yet, so the place comes from the slice's own pin.
+set valid_pin [[lindex [[$master findMTerm alu_op_valid] getMPins] 0] getBBox]
+set valid_x [ord::dbu_to_microns [expr {([$valid_pin xMin] + [$valid_pin xMax]) / 2}]]
+foreach bterm [$block getBTerms] {
+  if {![regexp {^alu_op_valid\[(\d)\]$} [$bterm getName] -> index]} continue
+  set gate NULL
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm isOutputSignal]} { set gate [$iterm getInst] }
+  }
+  if {$gate eq "NULL" || [[$gate getMaster] isBlock]} continue
+  set pin_x [expr {[::plan::slice_x $index $die_width $slice_width] + $valid_x}]
+  set distances {}
+  for {set candidate 0} {$candidate < 3} {incr candidate} {
+    set middle [expr {[::plan::slice_x $candidate $die_width $slice_width] + $slice_width + $channel / 2}]
+    lappend distances [list $candidate [expr {abs($middle - $pin_x)}]]
+  }
+  dict lappend feet [lindex [lsort -real -index 1 $distances] 0 0] $gate
+}
+dict for {index gates} $feet {
+  set west [expr {[::plan::slice_x $index $die_width $slice_width] + $slice_width + $row_halo}]
+  set east [expr {[::plan::slice_x [expr {$index + 1}] $die_width $slice_width] - $row_halo}]
+  set group [region_group $block alu_valid$index [list $west 0 $east $::plan::channel_foot]]
+  foreach gate $gates { $group addInst $gate }
+  utl::info FLW 986 "regions: [llength $gates] ALU valid gates at the foot of channel $index"
+}

@@ -1,0 +1,34 @@
+# Views of the placed slice for the top: an abstract LEF, and a timing model
+# of one corner (a session for each corner, so that no corner's delays leak
+# into the other's model).
+# Environment: PLATFORM_DIR, VIEW_ODB, VIEW_SDC, VIEW_CORNER (SS, TT or FF),
+# VIEW_OUT, VIEW_PLACED at 1 for a placed database, and VIEW_LEF at 1 for the
+# session that writes the LEF.
+
+set kit $::env(PLATFORM_DIR)
+set corner $::env(VIEW_CORNER)
+set out $::env(VIEW_OUT)
+file mkdir $out
+
+foreach vt {RVT LVT SLVT} {
+  foreach lib [glob $kit/lib/NLDM/asap7sc7p5t_*_${vt}_${corner}_nldm_*.lib*] { read_liberty $lib }
+}
+read_liberty $kit/lib/NLDM/fakeram_256x64.lib
+read_db $::env(VIEW_ODB)
+set design [[ord::get_db_block] getName]
+
+# The SDC is read without its driving cells (CAVY_NO_DRIVERS), which the
+# model would otherwise count into every arc.
+read_sdc $::env(VIEW_SDC)
+source $kit/setRC.tcl
+if {$::env(VIEW_PLACED)} {
+  estimate_parasitics -placement
+}
+
+# The top's tree drives the clock pin, so no source latency goes in.
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name ${design}_$corner -cell_name $design $out/${design}_$corner.lib
+
+if {[info exists ::env(VIEW_LEF)] && $::env(VIEW_LEF)} {
+  write_abstract_lef -bloat_occupied_layers $out/$design.lef
+}
