@@ -16,7 +16,7 @@ BENCH_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('d
 SRAM_MODEL := tb/kit_ram_model.sv
 CELL_MODELS := tb/kit_cell_models.sv
 
-.PHONY: help kit lint bench model signoff-function signoff-early flow ci signoff
+.PHONY: help kit lint bench model signoff-function signoff-early flow check-placed-timing ci signoff
 
 help:
 	@echo "targets: kit lint bench xcheck model flow signoff-function signoff-early ci signoff"
@@ -57,5 +57,11 @@ signoff-early: slice-place top-place
 # both levels as far as the flow goes
 flow: kit slice-place top-place
 
+# placed setup slack of each level, unless listed as pending
+check-placed-timing: slice-place top-place
+	scripts/check_placed_timing.sh cavy_slice $(SLICE_BUILD)/place/reports/timing_summary.txt
+	scripts/check_placed_timing.sh cavy_rf $(TOP_BUILD)/place/reports/timing_summary.txt
+
 # what CI runs on every landing
-ci: kit signoff-function flow signoff-early check-floorplan equiv-slice equiv-top
+ci: SIGNOFF_CHECKS = lock,design,bench,mutants
+ci: kit signoff-function flow check-placed-timing signoff-early check-floorplan equiv-slice equiv-top
