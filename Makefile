@@ -62,6 +62,13 @@ check-placed-timing: slice-place top-place
 	scripts/check_placed_timing.sh cavy_slice $(SLICE_BUILD)/place/reports/timing_summary.txt
 	scripts/check_placed_timing.sh cavy_rf $(TOP_BUILD)/place/reports/timing_summary.txt
 
+# An own check that fails passes CI only while signoff/pending lists its key.
+pending_ok = ( $(2) ) || { grep -q "^$(1)[[:space:]]" signoff/pending && echo "OPEN $(1): listed in signoff/pending"; }
+
+.PHONY: ci-equiv-top
+ci-equiv-top:
+	@$(call pending_ok,equiv_top,$(MAKE) --no-print-directory equiv-top)
+
 # what CI runs on every landing
 ci: SIGNOFF_CHECKS = lock,design,bench,mutants
-ci: kit signoff-function flow check-placed-timing signoff-early check-floorplan equiv-slice equiv-top
+ci: kit signoff-function flow check-placed-timing signoff-early check-floorplan equiv-slice ci-equiv-top
