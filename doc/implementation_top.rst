@@ -91,7 +91,8 @@ Regions hold the logic that belongs beside one macro:
        the SRAM pins
    * - ``lane_requestS``
      - 4.32 um band just above slice s, over the span of its north pins
-     - lane request registers of slice s
+     - lane request registers of slice s, and the registered bank decodes
+       of its four lanes
    * - ``l2_stage1``, ``l2_repeaters``, ``l2_stage2``
      - channels 0, 1 and 2, above their foot
      - the L2 stages (below)
@@ -160,8 +161,8 @@ floorplan puts a repeater (``l2_repeater_N``) on each bit between the stages
 and holds them in channel 1. Each hop then spans one slice, about 144 um.
 After global placement each repeater is moved level with its two ends,
 because the placer spreads them along the channel by density alone. The
-fabric reset synchronizer sits in channel 2, beside the output gates that
-clear ``l2_out`` in reset.
+register that clears ``l2_out`` in reset sits in channel 2 with the output
+gates, because they act after the last stage within the port's budget.
 
 The nets of a hop cross a slice, where no row lies, so a buffer that a repair
 puts on them would land in the strip and lead the wire there and back. These

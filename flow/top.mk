@@ -20,7 +20,7 @@ TOP_HOOKS := $(CAVY_ROOT)/flow/top/plan.tcl $(CAVY_ROOT)/flow/top/report.tcl \
   $(CAVY_ROOT)/flow/common/report_stage.tcl
 
 # the stock flow, one stage folder each
-top_flow = $(PNR_FLOW) $(TOP_PNR_SETTINGS) DESIGN_CONFIG=$(TOP_CONFIG) DESIGN_HOME=$(CAVY_ROOT) \
+top_flow = $(PNR_FLOW) DESIGN_CONFIG=$(TOP_CONFIG) DESIGN_HOME=$(CAVY_ROOT) \
   PLATFORM_DIR=$(KIT_DIR) SLICE_VIEWS=$(SLICE_VIEWS) WORK_HOME=$(1) RESULTS_DIR=$(1) \
   LOG_DIR=$(1)/logs REPORTS_DIR=$(1)/reports OBJECTS_DIR=$(1)/objects
 
@@ -76,7 +76,7 @@ top-floorplan: top-synth
 # The placed database is the one after timing repair (3_6), copied to 3_place.
 TOP_PLACE := $(TOP_BUILD)/place
 top-place: top-floorplan
-	@$(STAGE) $(TOP_PLACE) '$(PNR_FLOW) $(TOP_PNR_SETTINGS)' '\
+	@$(STAGE) $(TOP_PLACE) '$(PNR_FLOW)' '\
 	  cp $(TOP_FLOORPLAN)/2_floorplan.odb $(TOP_FLOORPLAN)/2_floorplan.sdc $(TOP_PLACE)/ && \
 	  $(call top_flow,$(TOP_PLACE)) do-place do-3_6_place_repair_timing > $(TOP_PLACE)/flow.log 2>&1 && \
 	  cp $(TOP_PLACE)/3_6_place_repair_timing.odb $(TOP_PLACE)/3_place.odb && \
