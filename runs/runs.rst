@@ -65,3 +65,14 @@ router's. Area is standard-cell area without taps and fill.
      - 205,539
      - not run
      - 13,256
+   * - top-place-1
+     - 2026-12-21
+     - bc00927
+     - top
+     - placement
+     - -837
+     - -877,965
+     - +21.7 (ideal clocks)
+     - not run
+     - not run
+     - 14,750

@@ -1,0 +1,65 @@
+top-place-1: the top placed at 740 ps with the slices as macros
+================================================================
+
+Run ``make top-place`` on the tree of commit bc00927 (RTL of 75852ea), with
+the slice views written from slice-place-1. The die is 565.92 x 282.96 um,
+the four slices stand along the south edge with 8.928 um channels, and the
+north strip of 58.32 um holds the 16 group memory SRAMs in mirrored pairs.
+The top's own netlist holds 65,181 cells before placement.
+
+The first placements missed the clock by 1,186 to 2,524 ps. Two causes lay in
+the RTL and were fixed there (commit 75852ea): the group memory grants were
+one cone from the lane request registers above all four slices through 120
+address comparisons and the lane priority chain, and the 576-bit ``l2_out``
+gate took the fabric reset from the synchronizer at the west edge. A third
+cause lay in the flow: the repair estimated the strip's long nets with the
+platform's average wire, which includes the thin low layers, and strung
+small buffers about 35 um apart, some 2 ps for each um. The estimate is now
+taken on M4 to M7, the layers these nets use (``flow/top/prepare.tcl``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before the fixes
+     - After
+   * - WNS (ps)
+     - -2,524
+     - -837
+   * - TNS (ns)
+     - -4,071
+     - -878
+   * - Worst hold, ideal clocks (ps)
+     - +21.7
+     - +21.7
+   * - Cells, with buffers and taps
+     -
+     - 97,004 and 12,036 taps
+   * - Buffers
+     -
+     - 32,612
+   * - SLVT share
+     -
+     - 11.0%
+
+The worst groups of failing paths after the fixes
+(``build/cavy_rf/place/reports/failing.tsv``)::
+
+    -837.0  u_group_memory.u_lane_request1.second_address -> u_bank4 wd_in   (64 ends)
+    -827.1  u_reset_sync_core.stage2 -> alu_op_valid                         (4 ends)
+    -482.6  u_sequencer.u_export.remaining -> u_export.exp_data              (219 ends)
+    -454.5  u_group_memory.u_return.hold -> u_grant.grant                    (183 ends)
+    -418.2  reset_fabric_east_q -> l2_out                                    (466 ends)
+    -418.2  u_bank14 rd_out -> u_return.g_lane[14].data                      (32 ends)
+
+Every one of these is a net or a cone that spans the strip within one cycle,
+so the fixes belong in the RTL. The store data is selected from all 16 lane
+request registers and merged into each bank's write data in the write
+cycle; it needs a store data register beside each bank, loaded in the cycle
+between the grant and the write. The ALU-edge valid gate and the ``l2_out``
+gate need a copy of their reset register beside each output group (the
+``l2_out`` copy is at the east edge but still drives 576 gates through one
+net). The export beat select fans out to 512 registers across the strip,
+and the return crossbar runs from the SRAM outputs to lane registers above
+the slices. The clock tree, routing, scan stitching of the top's own chains
+and hold at FF were not run.
