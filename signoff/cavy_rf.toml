@@ -14,7 +14,7 @@ name = "fakeram_256x64"
 name = "cavy_slice"
 lef = "build/cavy_rf/slice_views/cavy_slice.lef"
 gds = "build/cavy_slice/final/cavy_slice.gds"
-lib = { slow = "build/cavy_rf/slice_views/cavy_slice_SS.lib", fast = "build/cavy_rf/slice_views/cavy_slice_FF.lib" }
+lib = { slow = "build/cavy_rf/slice_views/cavy_slice_SS.lib", typical = "build/cavy_rf/slice_views/cavy_slice_TT.lib", fast = "build/cavy_rf/slice_views/cavy_slice_FF.lib" }
 
 [[mode]]
 name = "func"
