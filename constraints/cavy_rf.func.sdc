@@ -97,40 +97,48 @@ set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 # The scan ports carry data only in shift, which the shift constraints time,
 # so their functional paths are not timed.
 set_false_path -from [get_ports {scan_in[*]}]
+# scan data is timed in shift mode only
 set_false_path -to [get_ports {scan_out[*]}]
 
-# The reset pins are asynchronous and reach their domains only through the
-# reset synchronizers, so only the path to each first stage is bounded.
+# The reset pins are asynchronous. In this mode they reach their domains only
+# through the reset synchronizers, and the test bypass beside them is held
+# off by test_mode, which the timer cannot see through the gates that merge
+# the two. Every path from a reset pin is therefore bounded as a crossing.
 foreach {pin domain} {rst_core_n core rst_fabric_n fabric rst_reg_n reg} {
   set_input_delay {*}[set $domain] 0 [get_ports $pin]
-  set sync_inputs [get_pins u_reset_sync_${domain}.stage1*/D]
-  set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports $pin] -to $sync_inputs
-  set_false_path -hold -from [get_ports $pin] -to $sync_inputs
+  # asynchronous crossing, bounded by one core period
+  set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports $pin]
+  # no hold check between unrelated clocks
+  set_false_path -hold -from [get_ports $pin]
 }
-
-# The slices' reset bypass follows test_mode, which holds it off here, but
-# the timer still sees a path from the pin through the mux.
-set_false_path -from [get_ports rst_core_n] -to [get_pins {u_slice*/rst_core_n}]
 
 # Request and abort acknowledge of the register port cross into the core
 # through two-flop synchronizers.
 set core_sync_inputs [get_pins u_core_regs.u_*_sync.stage1*/D]
+# asynchronous crossing, bounded by one core period
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_reg] -to $core_sync_inputs
+# no hold check between unrelated clocks
 set_false_path -hold -from [get_clocks clk_reg] -to $core_sync_inputs
 
 # Acknowledge and abort flag of the core cross into the port the same way.
 set port_sync_inputs [get_pins u_reg_port.u_*_sync.stage1*/D]
+# asynchronous crossing, bounded by one core period
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_core] -to $port_sync_inputs
+# no hold check between unrelated clocks
 set_false_path -hold -from [get_clocks clk_core] -to $port_sync_inputs
 
 # Address, write data and direction are held by the port while its request
 # is up, and the core reads them only after the synchronized request.
 set held_request [get_pins {u_reg_port.core_write*/CLK u_reg_port.core_address*/CLK u_reg_port.core_wdata*/CLK}]
+# asynchronous crossing, bounded by one core period
 set_max_delay $crossing_bound -ignore_clock_latency -from $held_request -to [get_clocks clk_core]
+# no hold check between unrelated clocks
 set_false_path -hold -from $held_request -to [get_clocks clk_core]
 
 # Read data is held by the core while its acknowledge is up, and the port
 # samples it only after the synchronized acknowledge.
 set held_reply [get_pins {u_core_regs.core_rdata*/CLK}]
+# asynchronous crossing, bounded by one core period
 set_max_delay $crossing_bound -ignore_clock_latency -from $held_reply -to [get_clocks clk_reg]
+# no hold check between unrelated clocks
 set_false_path -hold -from $held_reply -to [get_clocks clk_reg]

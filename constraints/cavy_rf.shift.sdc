@@ -101,22 +101,30 @@ dict for {domain outputs} $chain_ports {
 # Request and abort acknowledge of the register port cross into the core
 # through two-flop synchronizers, as in functional mode.
 set core_sync_inputs [get_pins u_core_regs.u_*_sync.stage1*/D]
+# asynchronous crossing, bounded by one core period
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_reg] -to $core_sync_inputs
+# no hold check between unrelated clocks
 set_false_path -hold -from [get_clocks clk_reg] -to $core_sync_inputs
 
 # Acknowledge and abort flag of the core cross into the port the same way.
 set port_sync_inputs [get_pins u_reg_port.u_*_sync.stage1*/D]
+# asynchronous crossing, bounded by one core period
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_core] -to $port_sync_inputs
+# no hold check between unrelated clocks
 set_false_path -hold -from [get_clocks clk_core] -to $port_sync_inputs
 
 # Address, write data and direction are held by the port while its request
 # is up, and the core reads them only after the synchronized request.
 set held_request [get_pins {u_reg_port.core_write*/CLK u_reg_port.core_address*/CLK u_reg_port.core_wdata*/CLK}]
+# asynchronous crossing, bounded by one core period
 set_max_delay $crossing_bound -ignore_clock_latency -from $held_request -to [get_clocks clk_core]
+# no hold check between unrelated clocks
 set_false_path -hold -from $held_request -to [get_clocks clk_core]
 
 # Read data is held by the core while its acknowledge is up, and the port
 # samples it only after the synchronized acknowledge.
 set held_reply [get_pins {u_core_regs.core_rdata*/CLK}]
+# asynchronous crossing, bounded by one core period
 set_max_delay $crossing_bound -ignore_clock_latency -from $held_reply -to [get_clocks clk_reg]
+# no hold check between unrelated clocks
 set_false_path -hold -from $held_reply -to [get_clocks clk_reg]

@@ -24,6 +24,19 @@ sdc = ["constraints/cavy_rf.func.sdc"]
 name = "shift"
 sdc = ["constraints/cavy_rf.shift.sdc"]
 
+# The reset pins are asynchronous and bounded by set_max_delay; their input
+# delay only ties them to their clocks.
+[[timing.port]]
+name = "rst_*"
+modes = ["func"]
+input_ns = [0.0, 0.0]
+
+# drivers and loads of every port, as the constraints set them
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
