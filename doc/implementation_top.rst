@@ -35,14 +35,14 @@ size of its scan twin (``flow/top/outline.tcl``).
      - Value
    * - Slice outline
      - 134.784 x 224.64 um, 30,278 um\ :sup:`2` each
-   * - Top's own cells (12,418 flops as scan flops)
-     - 10,621 um\ :sup:`2`
+   * - Top's own cells (12,914 flops as scan flops)
+     - 10,627 um\ :sup:`2`
    * - Group memory SRAMs, 16 x 16.72 x 42 um
      - 11,236 um\ :sup:`2`
    * - Top's area at 57% utilization
-     - 38,345 um\ :sup:`2`
+     - 38,355 um\ :sup:`2`
    * - Die area (slices plus the top's area)
-     - 159,457 um\ :sup:`2`, so 564.7 um wide at 2:1
+     - 159,467 um\ :sup:`2`, so 564.7 um wide at 2:1
    * - Die, on a 2.16 um step
      - 565.92 x 282.96 um
    * - Channels between slices
@@ -61,11 +61,11 @@ strip under 50 um. In this run the area alone asked for a die 564.7 um wide,
 so the channels came out at 8.928 um, between the 8 um of the plan and the
 12 um limit, and the strip at 58.32 um.
 
-The top's netlist holds 65,181 cells, of which 12,418 are flops, 228 are
-buffers and 60 are clock gates (``top-synth``, with the slices as black
-boxes). That is a third over the 40,000 to 50,000 cells of the plan. The
-export buffer (2,587 flops), the two L2 stages (1,152 flops) and the two ALU
-queues (880 flops each) make up most of the flops.
+The top's netlist holds 64,187 cells, of which 12,914 are flops, 113 are
+buffers and 61 are clock gates (``top-synth``, with the slices as black
+boxes). That is 28% over the 40,000 to 50,000 cells of the plan. The export
+buffer (2,587 flops), the two L2 stages (1,152 flops) and the two ALU queues
+(880 flops each) make up most of the flops.
 
 North strip
 ~~~~~~~~~~~
@@ -235,8 +235,9 @@ between them. Each crossing is bounded by ``set_max_delay`` of 740 ps with
      - To
      - Why it is safe
    * - ``rst_core_n``, ``rst_fabric_n``, ``rst_reg_n``
-     - first stage of each reset synchronizer
-     - the pins reach their domains through the synchronizers only
+     - every path from the pin
+     - the pins reach their domains through the synchronizers only, and
+       ``test_mode`` holds the bypass beside them off
    * - ``clk_reg``
      - first stages in ``u_core_regs``
      - request and abort acknowledge, two-flop synchronizers
@@ -255,11 +256,12 @@ The synchronizers are found by their instance names in the netlist. The scan
 flops are swapped in during the floorplan, which rebuilds every flop, so the
 floorplan hook reads the constraints again after the swap.
 
-In functional mode ``scan_en`` and ``test_mode`` are held at 0. The slices'
-reset comes through a mux that ``test_mode`` holds on the top's reset
-register, but the timer still sees a path from ``rst_core_n`` through it,
-which is declared false. The scan ports carry their own delays and are
-declared false in this mode, since only shift uses them.
+In functional mode ``scan_en`` and ``test_mode`` are held at 0. Synthesis
+merges the reset bypass into the gates that pick the synchronized reset, so
+the timer still sees paths from the reset pins through it, and the bound
+covers every path from a reset pin rather than the first stage alone. The
+scan ports carry their own delays and are declared false in this mode,
+since only shift uses them.
 
 In shift mode (``constraints/cavy_rf.shift.sdc``) all three clocks run at
 10 ns, ``scan_en`` and ``test_mode`` are held at 1, and every port has 3 ns.
@@ -272,8 +274,10 @@ Placement
 
 The top was placed at 740 ps and timed at SS with placement parasitics and
 ideal clocks, after the flow's timing repair (``top-place``, stamp
-``b25e9739``, reports in ``build/cavy_rf/place/reports``, picture
-``build/cavy_rf/place/3_place.png``). It misses the clock by far:
+``19eea131``, reports in ``build/cavy_rf/place/reports``, picture
+``build/cavy_rf/place/3_place.png``). The repairs estimate signal wires on
+M4 to M7, where the top's long nets run, and the reports on the platform's
+average over all layers. The top misses the clock by far:
 
 .. list-table:: Placed results
    :header-rows: 1
@@ -281,75 +285,70 @@ ideal clocks, after the flow's timing repair (``top-place``, stamp
    * - Figure
      - Value
    * - Worst setup slack
-     - -848 ps
+     - -738 ps
    * - Total negative slack
-     - -824 ns, 3,228 endpoints
+     - -710 ns, 4,060 endpoints
    * - Worst hold slack
-     - +21.6 ps
+     - +21.7 ps
    * - Cells (buffers)
-     - 108,544 (42,274)
+     - 96,213 (32,066)
    * - SLVT share
-     - 12.6%
+     - 9.7%
    * - Top's cells, taps and SRAMs over the die less the slices
-     - 71.1%
+     - 67.0%
 
-Nearly all of the miss lies in the group memory, whose crossbars span the
-strip within one cycle. The worst paths run from
-``u_group_memory.u_grant.from_second`` through the lane request registers of
-all four slices to the grant registers (``u_grant.grant[*]``), and the
-picture shows why: the lane request registers must sit above their slices,
-up to 540 um apart, and each grant depends on all of them. The report lines
-read::
+Nearly all of the miss lies in logic that spans the strip within one cycle,
+or in gates that the RTL puts after a register where no row lies near. The
+report lines read::
 
-    -848.0  u_group_memory.u_grant.from_second$_DFF_P_/QN  u_group_memory.u_grant.grant[220]$_DFF_P_/D
-    -647.5  u_group_memory.u_banks ... -> u_group_memory.u_return   (512 endpoints)
-    -623.9  u_group_memory.u_lane_request0 ... -> u_group_memory.u_banks   (1,065 endpoints)
+    -737.6  u_reset_sync_core.stage2$_DFF_P_/QN  alu_op_valid[3]
+    -576.2  u_group_memory.u_return.hold$_DFFE_PP_/QN  u_group_memory.u_grant.grant[109]$_DFF_P_/D
+    -539.6  u_group_memory.u_lane_request0.second_keep[0]$_DFF_P_/QN  u_group_memory.u_banks.u_bank3.u_macro/wd_in[59]
+    -521.8  reset_fabric_east_q$_DFF_P_/QN  l2_out[14]
 
-.. list-table:: Groups of failing paths (final run)
+.. list-table:: Groups of failing paths
    :header-rows: 1
 
    * - From
      - To
      - Worst
      - Cause
-   * - ``u_grant``
-     - ``u_grant``, lane request keep bits
-     - -848 ps
-     - one-cycle grants over all 16 lanes, whose registers span the strip
+   * - core reset synchronizer, ``rst_core_n``
+     - ``alu_op_valid``
+     - -738 ps
+     - one reset gate for all four slices after their outputs, with no row
+       near the pins
+   * - ``u_return``
+     - ``u_grant``
+     - -576 ps
+     - the return's hold stops the grants of all 16 lanes in the same cycle
+   * - lane request registers
+     - SRAM data and address pins
+     - -540 ps
+     - request crossbar and store merge across the strip
+   * - ``reset_fabric_east_q``
+     - ``l2_out``
+     - -522 ps
+     - one register gating 576 outputs after the last L2 stage
    * - bank output registers
      - return registers
-     - -648 ps
+     - -452 ps
      - return crossbar across the strip
-   * - lane request registers
-     - SRAM address and data pins
-     - -624 ps
-     - request crossbar and store merge across the strip
-   * - core reset
-     - ``alu_op_valid``
-     - -477 ps
-     - reset gate after the slice's output, with no row near the pin
-   * - ``u_export``
-     - ``u_export``
-     - -337 ps
-     - one beat select fanning out to 512 registers across the strip
-   * - fabric reset
-     - ``l2_out``
-     - -292 ps
-     - reset gate on 576 outputs after the last L2 register
-   * - dispatch port, ``u_accept``
-     - ``u_accept``, scoreboard
-     - -289 ps
-     - logic before and after the input register
-   * - sequencer
-     - slice ``cmd_word``
-     - -200 ps
-     - logic after the issue register, up to 450 um from the slices
+   * - ``rst_core_n``
+     - ``u_grant``
+     - -387 ps
+     - the test bypass of the core reset, held off by ``test_mode`` but
+       merged into the same gates, so the timer bounds it as a crossing
+   * - ``tex_valid``, ``disp_clause``
+     - texture and accept logic
+     - -374 ps
+     - logic between the port and its first register
 
 These causes sit in the RTL, and each can use the spare cycle that the
 specification keeps for a transport register on the clause and group memory
 paths. The floorplan takes what it can: the regions hold the bank logic by
-its SRAMs, the lane request registers by their slices and the L2 bits in
-their channels.
+its SRAMs, the lane request registers and bank decodes by their slices and
+the L2 bits in their channels.
 
 .. list-table:: Placement runs, in order
    :header-rows: 1
@@ -384,6 +383,18 @@ their channels.
      - repeaters levelled with their ends, new slice outline
      - -848 ps
      - 42,274
+   * - 7
+     - RTL with registered grant decodes, held with their lane requests
+     - -2,516 ps
+     - 43,740
+   * - 8
+     - repairs estimate the wires on M4 to M7
+     - -837 ps
+     - 32,612
+   * - 9
+     - every path from a reset pin bounded, not only the first stage
+     - -738 ps
+     - 32,066
 
 In run 1 the stock port buffers put a buffer on every ALU net. Under the
 slices there are no rows, so each one landed in the strip or a channel, and
@@ -391,10 +402,15 @@ the nets ran up to 230 um there and back. The ALU nets are now left alone
 from the floorplan on. Timing-driven global placement buffered the long
 strip nets before the cells had spread and left chains of small buffers, so
 it is off from run 4. Run 4 lost time only on the fabric reset, which run 5
-cured by moving the synchronizer beside stage 2. Runs 1 to 5 used the earlier
-slice outline of 138.24 x 233.28 um, and the RTL changed between some of the
-runs, so the rows compare causes rather than exact figures.
+cured by moving the reset beside stage 2.
 
-The repair still adds about four buffers on each long net of the strip, at
-some 30 um spacing, which costs about 1 ps for each um of wire. Clock trees,
-routing, scan stitching of the top's chains and hold at FF are not run yet.
+In run 7 the repair of slew strung BUFx2 cells some 35 um apart along the
+strip's nets, about 2 ps for each um, and the timing repair then took back
+every step it tried. The platform's wire estimate averages all layers, the
+thin low ones too. With the estimate on M4 to M7 the same nets got a third
+fewer buffers, and the timing repair went through.
+
+Runs 1 to 5 used the earlier slice outline of 138.24 x 233.28 um, and the
+RTL changed between some runs, so the rows compare causes rather than exact
+figures. Clock trees, routing, scan stitching of the top's chains and hold at
+FF are not run yet.

@@ -31,6 +31,14 @@ name = "rst_*"
 modes = ["func"]
 input_ns = [0.0, 0.0]
 
+# Scan ports carry data only in shift; their functional budgets follow the
+# slice's.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.450]
+output_ns = [0.0, 0.400]
+
 # drivers and loads of every port, as the constraints set them
 [[timing.port]]
 name = "*"

@@ -1,7 +1,6 @@
 # cavy_rf: place and route settings
-# DESIGN_HOME is the repository root, PLATFORM_DIR the kit copy of
-# scripts/setup_kit.sh and SLICE_VIEWS the slice's views; flow/top.mk gives
-# all three.
+# flow/top.mk gives DESIGN_HOME (the repository root), PLATFORM_DIR (the kit
+# copy of scripts/setup_kit.sh) and SLICE_VIEWS (the slice's views).
 
 export DESIGN_NAME = cavy_rf
 export DESIGN_NICKNAME = cavy_rf

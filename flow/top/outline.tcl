@@ -1,8 +1,8 @@
 # Top outline from the synthesized netlist (after the netlist is loaded)
 # The top's own cells and SRAMs fill the die less the slice outlines at the
 # starting utilization. The die is held at 2:1 and at least as wide as four
-# slices with the least channels; a die that would need channels over the
-# limit is held at that limit and the overflow is reported.
+# slices with the least channels. A die that would need channels over the
+# limit is held at that limit, and the overflow is reported.
 
 source [file dirname [info script]]/plan.tcl
 

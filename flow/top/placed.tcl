@@ -4,8 +4,8 @@
 #
 # The placer spreads the repeaters along their channel by density alone, away
 # from the height of the bits they carry, so each is moved level with the
-# middle of its stage 1 flop and its load; detailed placement then makes the
-# rows legal.
+# middle of its stage 1 flop and its load. Detailed placement then puts it
+# on a row.
 
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
