@@ -67,11 +67,11 @@ router's. Area is standard-cell area without taps and fill.
      - 13,256
    * - top-place-1
      - 2026-12-21
-     - bc00927
+     - b461ca6
      - top
      - placement
-     - -837
-     - -877,965
+     - -737.6
+     - -709,600
      - +21.7 (ideal clocks)
      - not run
      - not run

@@ -1,7 +1,8 @@
 top-place-1: the top placed at 740 ps with the slices as macros
 ================================================================
 
-Run ``make top-place`` on the tree of commit bc00927 (RTL of 75852ea), with
+Run ``make top-place`` on the tree of commit b461ca6 (RTL of 75852ea, stage
+stamp ``19eea131``), with
 the slice views written from slice-place-1. The die is 565.92 x 282.96 um,
 the four slices stand along the south edge with 8.928 um channels, and the
 north strip of 58.32 um holds the 16 group memory SRAMs in mirrored pairs.
@@ -25,32 +26,36 @@ taken on M4 to M7, the layers these nets use (``flow/top/prepare.tcl``).
      - After
    * - WNS (ps)
      - -2,524
-     - -837
+     - -738
    * - TNS (ns)
      - -4,071
-     - -878
+     - -710
    * - Worst hold, ideal clocks (ps)
      - +21.7
      - +21.7
-   * - Cells, with buffers and taps
+   * - Cells, with buffers
      -
-     - 97,004 and 12,036 taps
+     - 96,213
    * - Buffers
      -
-     - 32,612
+     - 32,066
    * - SLVT share
      -
-     - 11.0%
+     - 9.7%
 
 The worst groups of failing paths after the fixes
 (``build/cavy_rf/place/reports/failing.tsv``)::
 
-    -837.0  u_group_memory.u_lane_request1.second_address -> u_bank4 wd_in   (64 ends)
-    -827.1  u_reset_sync_core.stage2 -> alu_op_valid                         (4 ends)
-    -482.6  u_sequencer.u_export.remaining -> u_export.exp_data              (219 ends)
-    -454.5  u_group_memory.u_return.hold -> u_grant.grant                    (183 ends)
-    -418.2  reset_fabric_east_q -> l2_out                                    (466 ends)
-    -418.2  u_bank14 rd_out -> u_return.g_lane[14].data                      (32 ends)
+    -737.6  u_reset_sync_core.stage2 -> alu_op_valid[3]
+    -576    u_group_memory.u_return.hold -> u_grant.grant[109]
+    -540    u_group_memory.u_lane_request0.second_keep -> u_bank3 wd_in
+    -522    reset_fabric_east_q -> l2_out[14]
+    -452    bank outputs -> u_group_memory.u_return lane registers
+    -387    rst_core_n -> u_grant, through the test bypass merged with the reset
+    -374    tex_valid, disp_clause -> their first registers
+
+An earlier placement of the same RTL, before the ports' drivers and the
+reset exceptions were settled, read -837 ps with the store merge first.
 
 Every one of these is a net or a cone that spans the strip within one cycle,
 so the fixes belong in the RTL. The store data is selected from all 16 lane
