@@ -68,3 +68,7 @@ net). The export beat select fans out to 512 registers across the strip,
 and the return crossbar runs from the SRAM outputs to lane registers above
 the slices. The clock tree, routing, scan stitching of the top's own chains
 and hold at FF were not run.
+
+The same flow from a fresh clone of commit 938c286 (``.ci/run``, the tree
+before the last comment edits) gave -751 ps, so the figure repeats within
+about 2% of the period.
