@@ -91,20 +91,22 @@ Regions hold the logic that belongs beside one macro:
        the SRAM pins
    * - ``lane_requestS``
      - 4.32 um band just above slice s, over the span of its north pins
-     - lane request registers of slice s, and the registered bank decodes
-       of its four lanes
+     - the first lane request registers of slice s
    * - ``l2_stage1``, ``l2_repeaters``, ``l2_stage2``
      - channels 0, 1 and 2, above their foot
      - the L2 stages (below)
    * - ``alu_validC``
      - the lowest 6.48 um of channel c
-     - the gates that clear ``alu_op_valid`` in reset
+     - the gates that clear ``alu_op_valid`` in reset (their clear registers
+       are placed beside them by their single load)
 
 The placer keeps every other cell out of a region, so the regions are small.
 The bank logic sits by its SRAM because the SRAM outputs are weak and the
 store merge runs from an SRAM's outputs back to its own inputs. The lane
 request registers take the group memory rows, which leave the slices
-unregistered with a budget of 180 ps.
+unregistered with a budget of 180 ps. The second request register has no
+region: the placer puts it in the strip between the banks it feeds, so that
+no bank is more than about half the strip away from it.
 
 Channels
 ~~~~~~~~
@@ -160,9 +162,11 @@ second stage (``u_l2_stage2``) with the output gates in channel 2. The
 floorplan puts a repeater (``l2_repeater_N``) on each bit between the stages
 and holds them in channel 1. Each hop then spans one slice, about 144 um.
 After global placement each repeater is moved level with its two ends,
-because the placer spreads them along the channel by density alone. The
-register that clears ``l2_out`` in reset sits in channel 2 with the output
-gates, because they act after the last stage within the port's budget.
+because the placer spreads them along the channel by density alone. Stage 2
+and the output gates are cleared by 18 copies of the fabric reset, one for
+each 32 bits, which sit in channel 2 beside their gates, because the gates
+act after the last stage within the port's budget. A single copy for all 576
+gates missed by 522 ps in top-place-1.
 
 The nets of a hop cross a slice, where no row lies, so a buffer that a repair
 puts on them would land in the strip and lead the wire there and back. These
@@ -344,11 +348,22 @@ report lines read::
      - -374 ps
      - logic between the port and its first register
 
-These causes sit in the RTL, and each can use the spare cycle that the
-specification keeps for a transport register on the clause and group memory
-paths. The floorplan takes what it can: the regions hold the bank logic by
-its SRAMs, the lane request registers and bank decodes by their slices and
-the L2 bits in their channels.
+These causes sit in the RTL, and the fixes are in the RTL too (top-place-2
+and top-place-3 in ``runs/``). Each reset now reaches its loads from a
+register of its own beside them, loaded from the synchronizer's first stage,
+and the test bypass of the core reset sits in front of those registers. The
+group memory's second request register stands in the strip, a round is
+registered as a lane mask that each bank decodes in the SRAM cycle, a store's
+data goes through a register beside its bank, and the hold flag has a copy
+for each side that reads it. Neither latency changed: the clause path keeps
+its spare cycle, and the group memory load still takes 9 cycles.
+
+After these changes the top misses the clock by 445 ps (top-place-3). The
+worst groups left are the grant control (the transfer decision and the
+pending lanes, whose registers the placer spreads over the strip), the
+return crossbar from the SRAM outputs, the store data select, ``exp_ready``
+and ``tex_valid`` to their lane copies, and the stage 2 clear, each with
+long strings of repair buffers rather than deep logic.
 
 .. list-table:: Placement runs, in order
    :header-rows: 1
@@ -395,6 +410,15 @@ the L2 bits in their channels.
      - every path from a reset pin bounded, not only the first stage
      - -738 ps
      - 32,066
+   * - 10
+     - RTL: reset registers beside their loads, rounds as a lane mask,
+       store data register (top-place-2)
+     - -693 ps
+     - 25,414
+   * - 11
+     - RTL: hold flag copies, store keep registered (top-place-3)
+     - -445 ps
+     - 25,468
 
 In run 1 the stock port buffers put a buffer on every ALU net. Under the
 slices there are no rows, so each one landed in the strip or a channel, and

@@ -255,14 +255,15 @@ edge n. E0 is the edge at which the word is accepted.
      - lane request register in the top, above its slice
    * - E6
      - operand registers drive the ALU edge
-     - second lane request register, with each lane's bank decoded and the
-       lanes compared pairwise
+     - second lane request register in the strip, with the lanes compared
+       pairwise
    * - E7
      -
-     - bank grants
+     - round register, the mask of the lanes served
    * - E8
      -
-     - group memory SRAM samples the granted request
+     - each bank decodes its lanes from the round, and its SRAM samples the
+       granted request
    * - E9
      -
      - per-lane return registers, loaded by the return crossbar
@@ -284,8 +285,7 @@ keeps the last figure in the ``gm_load_latency`` register.
 
 The clause path keeps its spare cycle for a transport register if the layout
 needs one. The group memory path has spent its spare cycle on the register
-of bank decodes and lane comparisons, which keeps the grant cycle short
-across the lane request registers above the four slices. Back-pressure, bank conflicts and a busy write port add cycles. A
+of lane comparisons, which keeps the grant cycle short. Back-pressure, bank conflicts and a busy write port add cycles. A
 bundle with *n* command cycles adds n - 1. A load whose lanes fall on *m*
 rows of one group memory bank adds m - 1, and a load whose row finds its bank
 busy waits in the write buffer until the bank is free.
@@ -428,18 +428,23 @@ A group memory word reads its address component (and, for a store, its data
 component) two edges after issue. The slices send these rows to the top
 unregistered, and the top registers them per lane above each slice. The
 request crossbar is split in three cycles. In the first, the word moves to the
-second request register, and each lane's bank is decoded and every pair of
-lanes is compared (same bank, same row, same dword), all registered with the
-word. In the second, the grants are computed from these registered
-comparisons and the pending lanes and registered beside each bank. In the
-third, the granted row and data are selected and sampled by the SRAM.
+second request register, which lies in the strip between the banks, and
+every pair of lanes is compared (same bank, same row), registered with the
+word. In the second, the lanes served in the round are worked out from these
+comparisons and the pending lanes, and registered as one lane mask. In the
+third, each bank decodes its own lanes from the mask and their addresses,
+and its SRAM samples the granted row.
 
 Lanes that hit one row of a bank share one access. Lanes on different rows of
 one bank are served in lane order, one row a cycle. A store is a
 read-modify-write of the 64-bit word, because the macro has no write mask, and
-holds its bank for two cycles. Where two lanes of one store write one dword,
-the highest lane wins. Group memory words complete in issue order, so a load
-sees every older store.
+holds its bank for two cycles. While the SRAM reads the word, the store's lane
+data is selected into a store data register beside the bank, and in the next
+cycle it is merged into the word and written back. Where two lanes of one
+store write one dword, the highest lane wins. Which lanes are kept is worked
+out in the cycle after the word reaches the second register, which is no
+later than the cycle of its first round. Group memory words complete in issue
+order, so a load sees every older store.
 
 A load completes for all 16 lanes before its data returns. The return
 crossbar sits on the SRAM outputs and loads a 32-bit return register for each
@@ -487,8 +492,16 @@ Each clock domain has its own active-low reset pin. Each pin enters its domain
 through a reset synchronizer of two flops, which synchronizes both the
 assertion and the release. The synchronized reset drives the synchronous
 resets of the domain and gates its port handshakes in the same cycle, so
-every path from reset is timed like any other path. ``test_mode`` bypasses the
-synchronizers.
+every path from reset is timed like any other path. In the core domain it is
+repeated by registers loaded from the synchronizer's first stage, which
+change on the same edges: one for the sequencer and the core registers, one
+for the group memory, and one beside each slice's ``alu_op_valid`` gate. In the fabric
+domain, 18 such registers beside the second L2 stage clear it and gate
+``l2_out``, each for 32 bits of the bus.
+
+``test_mode`` bypasses the synchronizers. The fabric stages and ``l2_out``
+then follow the pin at once, and the core domain's reset registers load the
+pin and follow it one edge later.
 
 A reset takes effect at the second edge of its clock after the pin falls, and
 ends at the second edge after it rises. From the edge at which it takes effect

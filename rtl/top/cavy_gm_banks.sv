@@ -1,7 +1,9 @@
-// Group memory banks. The granted lanes of a bank share its row, so the row
-// is the OR of the granted lanes' rows. A store reads the 64-bit word, and in
-// the next cycle its lanes' data is merged into the halves they write and the
-// word is written back, because the macros have no write mask.
+// Group memory banks. Each bank decodes its own lanes from the round's lane
+// mask, and the granted lanes of a bank share its row, so the row is the OR
+// of the granted lanes' rows. A store reads the 64-bit word while its lanes'
+// data is selected into a store data register beside the bank, and in the
+// next cycle that data is merged into the halves it writes and the word is
+// written back, because the macros have no write mask.
 module cavy_gm_banks
   import cavy_pkg::*;
 (
@@ -10,7 +12,7 @@ module cavy_gm_banks
   input  logic scan_en,
 
   // round granted at the last edge, and the lanes of the second register
-  input  logic [GM_BANKS-1:0][LANES-1:0] grant,
+  input  logic [LANES-1:0] round_lanes,
   input  logic round_store,
   input  logic [LANES-1:0][GM_ADDR_BITS-1:0] lane_address,
   input  logic [LANES-1:0][DWORD-1:0] lane_data,
@@ -20,16 +22,18 @@ module cavy_gm_banks
   output logic [GM_BANKS-1:0][2*DWORD-1:0] bank_data
 );
 
+  logic [GM_BANKS-1:0][LANES-1:0] grant;
   logic [GM_BANKS-1:0] bank_granted;
   logic [GM_BANKS-1:0] store_granted;
   logic [GM_BANKS-1:0][ROW_BITS-1:0] row_select;
+  logic [LANES-1:0][1:0] lane_half;
+  logic [GM_BANKS-1:0][1:0][LANES-1:0] take;
+  logic [GM_BANKS-1:0][1:0] store_half;
+  logic [GM_BANKS-1:0][1:0][DWORD-1:0] store_data;
   logic [GM_BANKS-1:0] merge_pending;
   logic [GM_BANKS-1:0][ROW_BITS-1:0] merge_row;
-  logic [GM_BANKS-1:0][LANES-1:0] merge_lanes;
-  logic [LANES-1:0][1:0] lane_half;
   logic [GM_BANKS-1:0][1:0] merge_half;
   logic [GM_BANKS-1:0][1:0][DWORD-1:0] merge_data;
-  logic merge_take;
 
   logic [GM_BANKS-1:0] sram_enable;
   logic [GM_BANKS-1:0] sram_write;
@@ -37,15 +41,34 @@ module cavy_gm_banks
   logic [GM_BANKS-1:0][2*DWORD-1:0] sram_write_data;
   logic [GM_BANKS-1:0][2*DWORD-1:0] sram_read_data;
 
-  // row crossbar
+  // grants and row crossbar
   always_comb begin
     for (int bank = 0; bank < GM_BANKS; bank++) begin
       row_select[bank] = '0;
       for (int lane = 0; lane < LANES; lane++) begin
+        grant[bank][lane] = round_lanes[lane] && lane_address[lane][3:0] == 4'(bank);
         row_select[bank] |= lane_address[lane][12:5] & {ROW_BITS{grant[bank][lane]}};
       end
       bank_granted[bank] = |grant[bank];
       store_granted[bank] = bank_granted[bank] && round_store;
+    end
+  end
+
+  // Store data crossbar. Of the lanes that write one dword, only the highest
+  // is kept.
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_half[lane] = {lane_address[lane][4], !lane_address[lane][4]};
+    end
+    for (int bank = 0; bank < GM_BANKS; bank++) begin
+      for (int half = 0; half < 2; half++) begin
+        store_data[bank][half] = '0;
+        for (int lane = 0; lane < LANES; lane++) begin
+          take[bank][half][lane] = grant[bank][lane] && lane_half[lane][half];
+          store_data[bank][half] |= lane_data[lane] & {DWORD{take[bank][half][lane] && lane_keep[lane]}};
+        end
+        store_half[bank][half] = |take[bank][half];
+      end
     end
   end
 
@@ -57,10 +80,12 @@ module cavy_gm_banks
     end
   end
 
+  // store data registers, one gate per bank
   for (genvar bank = 0; bank < GM_BANKS; bank++) begin : g_bank
     logic merge_clock;
     logic [ROW_BITS-1:0] row;
-    logic [LANES-1:0] lanes;
+    logic [1:0] half;
+    logic [1:0][DWORD-1:0] data;
 
     cavy_clock_gate u_merge_gate (
       .clk       (clk),
@@ -71,30 +96,13 @@ module cavy_gm_banks
 
     always_ff @(posedge merge_clock) begin
       row <= row_select[bank];
-      lanes <= grant[bank];
+      half <= store_half[bank];
+      data <= store_data[bank];
     end
 
     assign merge_row[bank] = row;
-    assign merge_lanes[bank] = lanes;
-  end
-
-  // Store data crossbar. The grants keep the store's word in the second
-  // request register through its write cycle, so the data is taken there.
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      lane_half[lane] = {lane_address[lane][4], !lane_address[lane][4]};
-    end
-    for (int bank = 0; bank < GM_BANKS; bank++) begin
-      merge_half[bank] = '0;
-      merge_data[bank] = '0;
-      for (int lane = 0; lane < LANES; lane++) begin
-        for (int half = 0; half < 2; half++) begin
-          merge_take = merge_lanes[bank][lane] && lane_half[lane][half];
-          merge_half[bank][half] |= merge_take;
-          merge_data[bank][half] |= lane_data[lane] & {DWORD{merge_take && lane_keep[lane]}};
-        end
-      end
-    end
+    assign merge_half[bank] = half;
+    assign merge_data[bank] = data;
   end
 
   // The grants never give a bank a new access in its merge cycle, so the

@@ -1,10 +1,11 @@
 // Group memory grants. A word waits in the first lane request register until
-// the second one is free. It moves there with each lane's bank decoded and
-// the lanes compared pairwise, and from the next cycle it is served from its
-// pending-lane mask on these registered comparisons. In each round a bank
-// takes the row of its lowest pending lane together with every pending lane
-// on that row, so rows of one bank are served in lane order, one a cycle. No
-// grant is made while a finished load row waits for the sequencer.
+// the second one is free. It moves there with the lanes compared pairwise,
+// and from the next cycle it is served from its pending-lane mask on these
+// registered comparisons. In each round a bank takes the row of its lowest
+// pending lane together with every pending lane on that row, so rows of one
+// bank are served in lane order, one a cycle. The round is registered here
+// as a lane mask, and each bank decodes its own lanes from it. No round is
+// made while a finished load row waits for the sequencer.
 module cavy_gm_grant
   import cavy_pkg::*;
 #(
@@ -25,17 +26,17 @@ module cavy_gm_grant
   output logic load_first,
   output logic malformed_done,
 
-  // lane addresses of the first register
+  // lane addresses of the first register, and the dword half of the second
   input  logic [LANES-1:0][GM_ADDR_BITS-1:0] first_address,
   output logic load_second,
-  output logic [LANES-1:0] keep,
+  input  logic [LANES-1:0] second_half,
+  output logic [LANES-1:0] lane_keep,
 
   // return side
-  input  logic hold,
+  input  logic hold_next,
   input  logic [LANES-1:0] replay,
 
   // round granted at the last edge
-  output logic [GM_BANKS-1:0][LANES-1:0] grant,
   output logic round_valid,
   output logic round_store,
   output logic round_window,
@@ -53,6 +54,7 @@ module cavy_gm_grant
   logic second_window;
   logic [TARGET_BITS-1:0] second_target;
   logic second_busy;
+  logic hold;
   logic [LANES-1:0] pending;
   logic [LANES-1:0] write_wait;
 
@@ -60,21 +62,21 @@ module cavy_gm_grant
   logic store_tail;
   logic pair_clock;
   logic [LANES-1:0] first_lanes;
-  logic [LANES-1:0][GM_BANKS-1:0] first_bank;
   logic [LANES-1:0][LANES-1:0] first_same_bank;
   logic [LANES-1:0][LANES-1:0] first_same_row;
-  logic [LANES-1:0][GM_BANKS-1:0] second_bank;
   logic [LANES-1:0][LANES-1:0] second_same_bank;
   logic [LANES-1:0][LANES-1:0] second_same_row;
 
   logic [LANES-1:0] available;
   logic [LANES-1:0] leader;
   logic [LANES-1:0] served;
+  logic [LANES-1:0] granted;
   logic [LANES-1:0] remaining;
   logic [LANES-1:0] bank_led;
   logic [LANES-1:0] write_wait_next;
   logic [LANES-1:0] pending_next;
-  logic [GM_BANKS-1:0][LANES-1:0] grant_next;
+  logic [LANES-1:0] second_lanes;
+  logic [LANES-1:0] keep;
 
   // The word of a store's last round stays for the cycle in which its data
   // is merged.
@@ -90,30 +92,14 @@ module cavy_gm_grant
   assign load_second = transfer;
   assign malformed_done = first_valid && first_malformed;
 
-  // bank decode and lane pairs of the first register, indexed [upper][lower]
+  // lane pairs of the first register, indexed [upper][lower]
   always_comb begin
-    first_bank = '0;
     first_same_bank = '0;
     first_same_row = '0;
-    for (int lane = 0; lane < LANES; lane++) begin
-      first_bank[lane][first_address[lane][3:0]] = 1'b1;
-    end
     for (int upper = 1; upper < LANES; upper++) begin
       for (int lower = 0; lower < upper; lower++) begin
         first_same_bank[upper][lower] = first_address[upper][3:0] == first_address[lower][3:0];
         first_same_row[upper][lower] = first_same_bank[upper][lower] && first_address[upper][12:5] == first_address[lower][12:5];
-      end
-    end
-  end
-
-  // highest lane wins a dword of a store
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      keep[lane] = 1'b1;
-      for (int upper = lane + 1; upper < LANES; upper++) begin
-        if (first_lanes[upper] && first_address[upper] == first_address[lane]) begin
-          keep[lane] = 1'b0;
-        end
       end
     end
   end
@@ -127,7 +113,6 @@ module cavy_gm_grant
   );
 
   always_ff @(posedge pair_clock) begin
-    second_bank <= first_bank;
     for (int upper = 1; upper < LANES; upper++) begin
       for (int lower = 0; lower < upper; lower++) begin
         second_same_bank[upper][lower] <= first_same_bank[upper][lower];
@@ -136,9 +121,32 @@ module cavy_gm_grant
     end
   end
 
+  // The highest lane wins a dword of a store. This is worked out in the cycle
+  // after the word moves to the second register and registered, so it is
+  // ready for the store data select, which is no earlier than the cycle
+  // after the first round.
+  assign second_lanes = second_window ? LANES'(1) : '1;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      keep[lane] = 1'b1;
+      for (int upper = lane + 1; upper < LANES; upper++) begin
+        if (second_lanes[upper] && second_same_row[upper][lane] && second_half[upper] == second_half[lane]) begin
+          keep[lane] = 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    lane_keep <= keep;
+  end
+
   // Lanes left on a bank that a store round read wait one round, because
-  // the bank writes in the cycle their access would take.
-  assign available = pending & ~write_wait & {LANES{!hold}};
+  // the bank writes in the cycle their access would take. The hold of the
+  // return side is applied to the round's result, not here, to keep it out
+  // of the lane priority.
+  assign available = pending & ~write_wait;
 
   // lowest available lane of each bank
   always_comb begin
@@ -177,30 +185,23 @@ module cavy_gm_grant
     end
   end
 
-  assign write_wait_next = bank_led & {LANES{second_store}};
-
-  always_comb begin
-    for (int bank = 0; bank < GM_BANKS; bank++) begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        grant_next[bank][lane] = served[lane] && second_bank[lane][bank];
-      end
-    end
-  end
-
-  assign remaining = pending & ~served;
+  assign granted = served & {LANES{!hold}};
+  assign write_wait_next = bank_led & {LANES{second_store && !hold}};
+  assign remaining = pending & ~granted;
   assign pending_next = remaining | replay | (first_lanes & {LANES{transfer}});
 
-  // word and round state
+  // word and round state, with a copy of the return side's hold
   always_ff @(posedge clk) begin
     if (reset) begin
+      hold <= 1'b0;
       first_valid <= 1'b0;
       pending <= '0;
       second_busy <= 1'b0;
       write_wait <= '0;
-      grant <= '0;
       round_valid <= 1'b0;
       round_lanes <= '0;
     end else begin
+      hold <= hold_next;
       if (load_first) begin
         first_valid <= 1'b1;
       end else if (transfer || malformed_done) begin
@@ -209,9 +210,8 @@ module cavy_gm_grant
       pending <= pending_next;
       second_busy <= |pending_next;
       write_wait <= write_wait_next;
-      grant <= grant_next;
-      round_valid <= |served;
-      round_lanes <= served;
+      round_valid <= |granted;
+      round_lanes <= granted;
     end
   end
 

@@ -3,7 +3,8 @@
 // until the whole row of the load has arrived. The row is then offered to the
 // sequencer from these registers. While a refused row waits there, load
 // lanes that arrive are dropped and handed back to the grants to be read
-// again.
+// again. The hold flag has a copy for the grants and one for the sequencer,
+// since each of them spans a different part of the die.
 module cavy_gm_return
   import cavy_pkg::*;
 #(
@@ -27,7 +28,7 @@ module cavy_gm_return
   input  logic [2*GM_BANKS-1:0][DWORD-1:0] bank_dwords,
 
   // back to the grants
-  output logic hold,
+  output logic hold_next,
   output logic [LANES-1:0] replay,
 
   // finished words
@@ -50,7 +51,9 @@ module cavy_gm_return
   logic [LANES-1:0] read_lanes;
   logic [TARGET_BITS-1:0] read_target;
   logic [LANES-1:0][4:0] read_select;
+  logic [LANES-1:0][2*GM_BANKS-1:0] take;
 
+  logic hold;
   logic read_load;
   logic complete;
   logic window_read;
@@ -77,10 +80,16 @@ module cavy_gm_return
     read_select <= lane_select;
   end
 
-  // return crossbar
+  // Return crossbar, as an AND for each lane at every dword and an OR along
+  // the strip. The SRAM outputs are weak, so each drives only gates that
+  // can stand beside it.
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      lane_dword[lane] = bank_dwords[read_select[lane]];
+      lane_dword[lane] = '0;
+      for (int dword = 0; dword < 2 * GM_BANKS; dword++) begin
+        take[lane][dword] = read_select[lane] == 5'(dword);
+        lane_dword[lane] |= bank_dwords[dword] & {DWORD{take[lane][dword]}};
+      end
     end
   end
 
@@ -93,15 +102,28 @@ module cavy_gm_return
   assign load_done = hold && row_grant;
 
   // row held for the sequencer
+  always_comb begin
+    if (load_done) begin
+      hold_next = 1'b0;
+    end else if (complete) begin
+      hold_next = 1'b1;
+    end else begin
+      hold_next = hold;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       hold <= 1'b0;
-      collected <= '0;
-    end else if (load_done) begin
-      hold <= 1'b0;
-      collected <= '0;
-    end else if (complete) begin
-      hold <= 1'b1;
+      row_request <= 1'b0;
+    end else begin
+      hold <= hold_next;
+      row_request <= hold_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset || load_done || complete) begin
       collected <= '0;
     end else begin
       collected <= collected | arriving;
@@ -113,8 +135,6 @@ module cavy_gm_return
       row_target <= read_target;
     end
   end
-
-  assign row_request = hold;
 
   // return registers, one gate per lane
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane

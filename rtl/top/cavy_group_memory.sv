@@ -1,6 +1,6 @@
 // The group memory holds 32 KB in 16 dword-interleaved banks. A word's lane
 // requests are registered above each slice, compared pairwise as the word
-// moves to the second register, granted bank by bank in rounds, read (or
+// moves to the second register in the strip, granted in rounds, read (or
 // read, merged and written back for a store) and returned to the sequencer
 // as one register row. Words complete in issue order, and the register
 // window runs as a one-lane word while the sequencer holds both credits.
@@ -55,17 +55,18 @@ module cavy_group_memory
   logic malformed_done;
   logic store_done;
   logic load_done;
-  logic hold;
+  logic hold_next;
   logic [LANES-1:0] replay;
-  logic [LANES-1:0] keep;
-  logic [LANES-1:0] second_keep;
   logic [LANES-1:0][GM_ADDR_BITS-1:0] request_address;
   logic [LANES-1:0][DWORD-1:0] request_data;
   logic [LANES-1:0][GM_ADDR_BITS-1:0] first_address;
+  logic [LANES-1:0][DWORD-1:0] first_data;
+  logic second_clock;
   logic [LANES-1:0][GM_ADDR_BITS-1:0] second_address;
   logic [LANES-1:0][DWORD-1:0] second_data;
   logic [LANES-1:0][4:0] lane_select;
-  logic [GM_BANKS-1:0][LANES-1:0] grant;
+  logic [LANES-1:0] second_half;
+  logic [LANES-1:0] lane_keep;
   logic [GM_BANKS-1:0][2*DWORD-1:0] bank_data;
   logic round_valid;
   logic round_store;
@@ -95,11 +96,7 @@ module cavy_group_memory
     .request_address (request_address[3:0]),
     .request_data    (request_data[3:0]),
     .first_address   (first_address[3:0]),
-    .load_second     (load_second),
-    .keep            (keep[3:0]),
-    .second_address  (second_address[3:0]),
-    .second_data     (second_data[3:0]),
-    .second_keep     (second_keep[3:0])
+    .first_data      (first_data[3:0])
   );
 
   cavy_gm_lane_request u_lane_request1 (
@@ -109,11 +106,7 @@ module cavy_group_memory
     .request_address (request_address[7:4]),
     .request_data    (request_data[7:4]),
     .first_address   (first_address[7:4]),
-    .load_second     (load_second),
-    .keep            (keep[7:4]),
-    .second_address  (second_address[7:4]),
-    .second_data     (second_data[7:4]),
-    .second_keep     (second_keep[7:4])
+    .first_data      (first_data[7:4])
   );
 
   cavy_gm_lane_request u_lane_request2 (
@@ -123,11 +116,7 @@ module cavy_group_memory
     .request_address (request_address[11:8]),
     .request_data    (request_data[11:8]),
     .first_address   (first_address[11:8]),
-    .load_second     (load_second),
-    .keep            (keep[11:8]),
-    .second_address  (second_address[11:8]),
-    .second_data     (second_data[11:8]),
-    .second_keep     (second_keep[11:8])
+    .first_data      (first_data[11:8])
   );
 
   cavy_gm_lane_request u_lane_request3 (
@@ -137,12 +126,22 @@ module cavy_group_memory
     .request_address (request_address[15:12]),
     .request_data    (request_data[15:12]),
     .first_address   (first_address[15:12]),
-    .load_second     (load_second),
-    .keep            (keep[15:12]),
-    .second_address  (second_address[15:12]),
-    .second_data     (second_data[15:12]),
-    .second_keep     (second_keep[15:12])
+    .first_data      (first_data[15:12])
   );
+
+  // The second request register is left to the placer, which puts it
+  // between the banks it feeds rather than above a slice.
+  cavy_clock_gate u_second_gate (
+    .clk       (clk),
+    .enable    (load_second),
+    .scan_en   (scan_en),
+    .gated_clk (second_clock)
+  );
+
+  always_ff @(posedge second_clock) begin
+    second_address <= first_address;
+    second_data <= first_data;
+  end
 
   cavy_gm_window u_window (
     .clk            (clk),
@@ -170,10 +169,10 @@ module cavy_group_memory
     .malformed_done  (malformed_done),
     .first_address   (first_address),
     .load_second     (load_second),
-    .keep            (keep),
-    .hold            (hold),
+    .second_half     (second_half),
+    .lane_keep       (lane_keep),
+    .hold_next       (hold_next),
     .replay          (replay),
-    .grant           (grant),
     .round_valid     (round_valid),
     .round_store     (round_store),
     .round_window    (round_window),
@@ -186,11 +185,11 @@ module cavy_group_memory
     .clk          (clk),
     .reset        (reset),
     .scan_en      (scan_en),
-    .grant        (grant),
+    .round_lanes  (round_lanes),
     .round_store  (round_store),
     .lane_address (second_address),
     .lane_data    (second_data),
-    .lane_keep    (second_keep),
+    .lane_keep    (lane_keep),
     .bank_data    (bank_data)
   );
 
@@ -198,6 +197,7 @@ module cavy_group_memory
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       lane_select[lane] = {second_address[lane][3:0], second_address[lane][4]};
+      second_half[lane] = second_address[lane][4];
     end
   end
 
@@ -215,7 +215,7 @@ module cavy_group_memory
     .round_target (round_target),
     .lane_select  (lane_select),
     .bank_dwords  (bank_data),
-    .hold         (hold),
+    .hold_next    (hold_next),
     .replay       (replay),
     .store_done   (store_done),
     .load_done    (load_done),

@@ -54,19 +54,27 @@ module cavy_rf
   output logic [TOP_SCAN_PORTS-1:0] scan_out
 );
 
+  // l2_out is cleared in groups of 32 bits
+  localparam int L2_GROUPS = 18;
+  localparam int L2_GROUP_BITS = L2_BITS / L2_GROUPS;
+
   logic reset_core;
   logic reset_fabric;
   logic reset_reg;
   logic reset_core_next;
   logic reset_fabric_next;
   logic reset_reg_next;
-  logic reset_fabric_east_q;
-  logic reset_fabric_east;
-  logic slice_reset_q;
-  logic [2:0] reset_history;
-  logic alu_op_gate;
-  logic slice_reset_n;
+  logic reset_core_load;
+  logic reset_sequencer_q;
+  logic reset_memory_q;
+  logic [SLICES-1:0] slice_reset_q;
+  logic [SLICES-1:0] slice_reset_n;
+  logic [1:0] reset_history;
+  logic [SLICES-1:0] op_valid_clear_q;
   logic [SLICES-1:0] slice_op_valid;
+  logic [L2_GROUPS-1:0] reset_fabric_east_q;
+  logic [L2_GROUPS-1:0] reset_fabric_east;
+  logic [L2_BITS-1:0] l2_out_clear;
 
   logic [CMD_WIDTH-1:0] cmd_word;
   logic wr_load;
@@ -145,19 +153,31 @@ module cavy_rf
     .reset_next (reset_reg_next)
   );
 
-  // The slices take their reset one edge after the top, and register it
-  // once more themselves. In test mode the pin drives them directly, as it
-  // does the synchronizers.
+  // Core reset copies. The sequencer and the group memory each take their
+  // reset from a register of their own, loaded from the synchronizer's first
+  // stage, so that it changes on the same edges as the synchronized reset and
+  // no net from the pin spans the strip. In test mode the copies load the pin
+  // and follow it one edge later.
+  assign reset_core_load = test_mode ? !rst_core_n : reset_core_next;
+
   always_ff @(posedge clk_core) begin
-    slice_reset_q <= !reset_core;
+    reset_sequencer_q <= reset_core_load;
+    reset_memory_q <= reset_core_load;
   end
 
-  assign slice_reset_n = test_mode ? rst_core_n : slice_reset_q;
+  // The slices take their reset one edge after the top, from a copy beside
+  // each slice, and register it once more themselves. In test mode the pin
+  // drives them directly, as it does the synchronizers.
+  always_ff @(posedge clk_core) begin
+    slice_reset_q <= {SLICES{!reset_core}};
+  end
+
+  assign slice_reset_n = test_mode ? {SLICES{rst_core_n}} : slice_reset_q;
 
   // slices
   cavy_slice u_slice0 (
     .clk_core      (clk_core),
-    .rst_core_n    (slice_reset_n),
+    .rst_core_n    (slice_reset_n[0]),
     .test_mode     (test_mode),
     .scan_en       (scan_en),
     .scan_in       (scan_in[0 +: SLICE_SCAN_CHAINS]),
@@ -176,7 +196,7 @@ module cavy_rf
 
   cavy_slice u_slice1 (
     .clk_core      (clk_core),
-    .rst_core_n    (slice_reset_n),
+    .rst_core_n    (slice_reset_n[1]),
     .test_mode     (test_mode),
     .scan_en       (scan_en),
     .scan_in       (scan_in[SLICE_SCAN_CHAINS*1 +: SLICE_SCAN_CHAINS]),
@@ -195,7 +215,7 @@ module cavy_rf
 
   cavy_slice u_slice2 (
     .clk_core      (clk_core),
-    .rst_core_n    (slice_reset_n),
+    .rst_core_n    (slice_reset_n[2]),
     .test_mode     (test_mode),
     .scan_en       (scan_en),
     .scan_in       (scan_in[SLICE_SCAN_CHAINS*2 +: SLICE_SCAN_CHAINS]),
@@ -214,7 +234,7 @@ module cavy_rf
 
   cavy_slice u_slice3 (
     .clk_core      (clk_core),
-    .rst_core_n    (slice_reset_n),
+    .rst_core_n    (slice_reset_n[3]),
     .test_mode     (test_mode),
     .scan_en       (scan_en),
     .scan_in       (scan_in[SLICE_SCAN_CHAINS*3 +: SLICE_SCAN_CHAINS]),
@@ -233,20 +253,23 @@ module cavy_rf
 
   // The slices enter reset two edges after the top, so a bundle already in
   // their pipeline could still reach the ALU edge just after a short core
-  // reset. The gate is held three edges longer to drop it.
+  // reset. The valid bits are cleared from the edge at which the reset takes
+  // effect until three edges after it ends. Each slice has its own clear
+  // register beside its valid pin, loaded one edge ahead, since no row lies
+  // near the pins and the reset synchronizer is at the far west edge.
   always_ff @(posedge clk_core) begin
-    reset_history <= {reset_history[1:0], reset_core};
+    reset_history <= {reset_history[0], reset_core};
+    op_valid_clear_q <= {SLICES{reset_core_load | reset_core | (|reset_history)}};
   end
 
-  assign alu_op_gate = reset_core | (|reset_history);
-  assign alu_op_valid = slice_op_valid & {SLICES{!alu_op_gate}};
+  assign alu_op_valid = slice_op_valid & ~op_valid_clear_q;
 
   // top scan chains, stitched after placement
   assign scan_out[SLICES*SLICE_SCAN_CHAINS +: TOP_SCAN_CHAINS] = '0;
 
   cavy_sequencer u_sequencer (
     .clk                 (clk_core),
-    .reset               (reset_core),
+    .reset               (reset_sequencer_q),
     .scan_en             (scan_en),
     .disp_valid          (disp_valid),
     .disp_ready          (disp_ready),
@@ -290,7 +313,7 @@ module cavy_rf
 
   cavy_group_memory u_group_memory (
     .clk                (clk_core),
-    .reset              (reset_core),
+    .reset              (reset_memory_q),
     .scan_en            (scan_en),
     .gm_issue_valid     (gm_issue_valid),
     .gm_issue_store     (gm_issue_store),
@@ -342,7 +365,7 @@ module cavy_rf
 
   cavy_core_regs u_core_regs (
     .clk                 (clk_core),
-    .reset               (reset_core),
+    .reset               (reset_sequencer_q),
     .core_request        (core_request),
     .core_write          (core_write),
     .core_address        (core_address),
@@ -373,23 +396,31 @@ module cavy_rf
     .data_out (l2_middle)
   );
 
-  // Stage 2 and the output gate lie far east of the fabric reset
-  // synchronizer, so they take a copy of its output from beside them. The
-  // copy loads the synchronizer's first stage, so it changes on the same
-  // edges, and test_mode bypasses it the same way.
+  // Stage 2 and the output gates lie far east of the fabric reset
+  // synchronizer, so each group of 32 bits takes a copy of its output from
+  // beside them. The copies load the synchronizer's first stage, so they
+  // change on the same edges, and test_mode bypasses them the same way.
   always_ff @(posedge clk_fabric) begin
-    reset_fabric_east_q <= reset_fabric_next;
+    reset_fabric_east_q <= {L2_GROUPS{reset_fabric_next}};
   end
 
-  assign reset_fabric_east = test_mode ? !rst_fabric_n : reset_fabric_east_q;
+  assign reset_fabric_east = test_mode ? {L2_GROUPS{!rst_fabric_n}} : reset_fabric_east_q;
 
-  cavy_l2_stage u_l2_stage2 (
+  cavy_l2_stage #(
+    .GROUPS (L2_GROUPS)
+  ) u_l2_stage2 (
     .clk      (clk_fabric),
     .reset    (reset_fabric_east),
     .data_in  (l2_middle),
     .data_out (l2_last)
   );
 
-  assign l2_out = l2_last & {L2_BITS{!reset_fabric_east}};
+  always_comb begin
+    for (int group = 0; group < L2_GROUPS; group++) begin
+      l2_out_clear[L2_GROUP_BITS*group +: L2_GROUP_BITS] = {L2_GROUP_BITS{reset_fabric_east[group]}};
+    end
+  end
+
+  assign l2_out = l2_last & ~l2_out_clear;
 
 endmodule

@@ -3,8 +3,8 @@
 // In the next cycle its fields are compared in the scoreboard, its
 // destinations take write IDs and it is written into its queue at E1. It
 // stays in the input register while its queue is full or too few write IDs
-// are free. The first cycle's bank reads of a bundle are planned in the
-// decode too, so the pick only has to apply the bypass.
+// are free. The first cycle's bank reads of a bundle are planned from the
+// input register in that cycle, so the pick only has to apply the bypass.
 module cavy_seq_accept
   import cavy_pkg::*;
 #(
@@ -90,6 +90,7 @@ module cavy_seq_accept
   logic [FIELDS-1:0][1:0] raw_comp;
   logic [COMPONENTS-1:0] raw_needs;
   logic [2:0] raw_need;
+  logic [COMPONENTS-1:0] raw_need_at_least;
   logic [4:0] raw_target;
   logic raw_bad;
 
@@ -225,6 +226,16 @@ module cavy_seq_accept
     end
   end
 
+  // the same count in unary, bit k set for more than k destinations
+  always_comb begin
+    raw_need_at_least = '0;
+    for (int k = 0; k < COMPONENTS; k++) begin
+      if (raw_needs[k]) begin
+        raw_need_at_least = {raw_need_at_least[COMPONENTS-2:0], 1'b1};
+      end
+    end
+  end
+
   always_comb begin
     unique case (raw_type)
       TYPE_ALU: raw_target = raw_context ? 5'b00010 : 5'b00001;
@@ -240,28 +251,6 @@ module cavy_seq_accept
       TYPE_GM:  raw_bad = raw_malformed;
       default:  raw_bad = 1'b0;
     endcase
-  end
-
-  // first command cycle, in which the lowest slot reading a bank names its row
-  logic [COMPONENTS-1:0] raw_read_valid;
-  logic [COMPONENTS-1:0][4:0] raw_read_reg;
-  logic [SLOTS-1:0] raw_read_first;
-
-  for (genvar b = 0; b < COMPONENTS; b++) begin : g_plan
-    always_comb begin
-      raw_read_valid[b] = 1'b0;
-      raw_read_reg[b] = '0;
-      for (int j = SLOTS - 1; j >= 0; j--) begin
-        if (!raw_source[j][7] && (raw_source[j][1:0] == 2'(b))) begin
-          raw_read_valid[b] = 1'b1;
-          raw_read_reg[b] = raw_source[j][6:2];
-        end
-      end
-    end
-  end
-
-  for (genvar j = 0; j < SLOTS; j++) begin : g_first
-    assign raw_read_first[j] = !raw_source[j][7] && (raw_source[j][6:2] == raw_read_reg[raw_source[j][1:0]]);
   end
 
   // input register, holding the decoded word
@@ -306,19 +295,34 @@ module cavy_seq_accept
     gm_address_comp <= raw_address_comp;
     gm_data_reg <= raw_data_reg;
     gm_data_comp <= raw_data_comp;
-    read_valid <= raw_read_valid;
-    read_reg <= raw_read_reg;
-    read_first <= raw_read_first;
     field_kind <= raw_kind;
     field_address <= raw_address;
     field_comp <= raw_comp;
     needs <= raw_needs;
     need <= raw_need;
-    for (int k = 0; k < COMPONENTS; k++) begin
-      need_at_least[k] <= (raw_need > 3'(k));
-    end
+    need_at_least <= raw_need_at_least;
     target <= raw_target;
     bad <= raw_bad;
+  end
+
+  // First command cycle, in which the lowest slot reading a bank names its
+  // row. It is planned behind the input register, beside the scoreboard
+  // compare, because the dispatch port leaves too little of the cycle.
+  for (genvar b = 0; b < COMPONENTS; b++) begin : g_plan
+    always_comb begin
+      read_valid[b] = 1'b0;
+      read_reg[b] = '0;
+      for (int j = SLOTS - 1; j >= 0; j--) begin
+        if (!source[j][7] && (source[j][1:0] == 2'(b))) begin
+          read_valid[b] = 1'b1;
+          read_reg[b] = source[j][6:2];
+        end
+      end
+    end
+  end
+
+  for (genvar j = 0; j < SLOTS; j++) begin : g_first
+    assign read_first[j] = !source[j][7] && (source[j][6:2] == read_reg[source[j][1:0]]);
   end
 
   // drain into the queue
@@ -329,22 +333,30 @@ module cavy_seq_accept
   // The dispatch handshake is registered. It is high in the next cycle when
   // the input register will be empty, or when the word in it will drain for
   // sure because its queue will have room and the entries that stay free of
-  // this cycle's allocation are enough for it.
-  logic [4:0] target_next;
-  logic [2:0] need_next;
+  // this cycle's allocation are enough for it. The room is worked out from
+  // registers for every count, so that the arriving word only picks its
+  // count and queue at the end of the cycle.
   logic [4:0] free_next;
-  logic drain_next;
+  logic [COMPONENTS:1] room;
+  logic fits_held;
+  logic fits_loaded;
 
-  assign target_next = load ? raw_target : target;
-  assign need_next = load ? raw_need : need;
   assign free_next = 5'(free_bound) + 5'(landing_count) - (drain ? 5'(need) : 5'd0);
-  assign drain_next = !(|(target_next & queue_full_next)) && (free_next >= 5'(need_next));
+
+  for (genvar n = 1; n <= COMPONENTS; n++) begin : g_room
+    assign room[n] = free_next >= 5'(n);
+  end
+
+  assign fits_held = !(|(target & queue_full_next)) && !(|(need_at_least & ~room));
+  assign fits_loaded = !(|(raw_target & queue_full_next)) && !(|(raw_need_at_least & ~room));
 
   always_ff @(posedge clk) begin
     if (reset) begin
       ready <= 1'b1;
+    end else if (load) begin
+      ready <= fits_loaded;
     end else begin
-      ready <= !(load || (in_valid && !drain)) || drain_next;
+      ready <= !(in_valid && !drain) || fits_held;
     end
   end
 

@@ -1,6 +1,8 @@
 // Export buffer. The rows an export reads are captured four edges after
 // its issue and leave one component a beat, x first, from an output
-// register that is loaded from the buffer.
+// register that is loaded from the buffer. The component of the next beat
+// is kept in a register for each lane's part of the buffer, so that its
+// select does not fan out across the whole strip.
 module cavy_seq_export
   import cavy_pkg::*;
 (
@@ -27,6 +29,9 @@ module cavy_seq_export
   logic [COMPONENTS-1:0] remaining;
   logic [COMPONENTS-1:0] remaining_next;
   logic [COMPONENTS-1:0] current;
+  logic [LANES-1:0][COMPONENTS-1:0] beat_component;
+  logic [COMPONENTS-1:0] component_after;
+  logic component_clk;
   logic capture;
   logic beat_valid;
   logic beat_valid_next;
@@ -102,10 +107,30 @@ module cavy_seq_export
 
   logic [LANES*DWORD-1:0] selected;
 
+  // The copies hold the lowest remaining component, as current does. They
+  // load only when remaining changes, through a clock gate, so the export
+  // handshake reaches a single gate rather than every copy.
+  assign component_after = reset ? '0 : capture ? pipe_mask[PIPE-1] : remaining & ~current;
+
+  cavy_clock_gate u_component_gate (
+    .clk       (clk),
+    .enable    (reset || capture || advance),
+    .scan_en   (scan_en),
+    .gated_clk (component_clk)
+  );
+
+  always_ff @(posedge component_clk) begin
+    beat_component <= {LANES{component_after & ~(component_after - 1'b1)}};
+  end
+
   always_comb begin
     selected = '0;
-    for (int k = 0; k < COMPONENTS; k++) begin
-      selected = selected | (current[k] ? buffer[k] : '0);
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int k = 0; k < COMPONENTS; k++) begin
+        if (beat_component[lane][k]) begin
+          selected[DWORD*lane +: DWORD] |= buffer[k][DWORD*lane +: DWORD];
+        end
+      end
     end
   end
 

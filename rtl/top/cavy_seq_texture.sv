@@ -42,7 +42,7 @@ module cavy_seq_texture
 
   // input register
   output logic beat_valid,
-  output logic [SLICES-1:0] beat_select,
+  output logic [LANES-1:0] beat_select,
   output logic beat_ok,
   output logic [1:0] beat_comp,
   output logic [ROW_BITS-1:0] beat_row,
@@ -161,7 +161,7 @@ module cavy_seq_texture
     end
   end
 
-  // input register, with a copy of its valid bit for each slice to keep
+  // input register, with a copy of its valid bit for each lane to keep
   // the select of the write register data local
   logic beat_clk;
 
@@ -174,7 +174,7 @@ module cavy_seq_texture
       event_tex_tag_error <= 1'b0;
     end else begin
       beat_valid <= accept;
-      beat_select <= {SLICES{accept}};
+      beat_select <= {LANES{accept}};
       beat_ok <= accept_ok;
       event_tex_beat <= accept;
       event_tex_tag_error <= accept && !accept_ok;

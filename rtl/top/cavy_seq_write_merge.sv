@@ -25,7 +25,7 @@ module cavy_seq_write_merge
 
   // texture input register, and the beat taken at this edge
   input  logic beat_valid,
-  input  logic [SLICES-1:0] beat_select,
+  input  logic [LANES-1:0] beat_select,
   input  logic beat_ok,
   input  logic [1:0] beat_comp,
   input  logic [ROW_BITS-1:0] beat_row,
@@ -113,10 +113,10 @@ module cavy_seq_write_merge
 
   assign wr_load = beat_ok || gm_row_grant;
 
-  for (genvar slice = 0; slice < SLICES; slice++) begin : g_wr_data
-    assign wr_data[SLICE_ROW_BITS*slice +: SLICE_ROW_BITS] = beat_select[slice]
-                                                          ? beat_data[SLICE_ROW_BITS*slice +: SLICE_ROW_BITS]
-                                                          : gm_row_data[SLICE_ROW_BITS*slice +: SLICE_ROW_BITS];
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_wr_data
+    assign wr_data[DWORD*lane +: DWORD] = beat_select[lane]
+                                        ? beat_data[DWORD*lane +: DWORD]
+                                        : gm_row_data[DWORD*lane +: DWORD];
   end
 
   // bank ports

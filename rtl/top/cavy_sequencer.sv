@@ -705,7 +705,7 @@ module cavy_sequencer
   logic [COMPONENTS-1:0] room_idle;
   logic [COMPONENTS-1:0] room_beat;
   logic beat_valid;
-  logic [SLICES-1:0] beat_select;
+  logic [LANES-1:0] beat_select;
   logic beat_ok;
   logic [1:0] beat_comp;
   logic [ROW_BITS-1:0] beat_row;
