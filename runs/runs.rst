@@ -76,3 +76,25 @@ router's. Area is standard-cell area without taps and fill.
      - not run
      - not run
      - 14,750
+   * - top-place-2
+     - 2026-12-21
+     - 1642757 with the RTL of top-place-2 (uncommitted; superseded by f66f304)
+     - top
+     - placement
+     - -692.5
+     - -290,077
+     - +17.4 (ideal clocks)
+     - not run
+     - not run
+     - 14,273
+   * - top-place-3
+     - 2026-12-21
+     - RTL of f66f304 less its last two changes (export select gate, L2 clear groups)
+     - top
+     - placement
+     - -445.0
+     - -206,088
+     - +21.7 (ideal clocks)
+     - not run
+     - not run
+     - 14,631
