@@ -8,6 +8,7 @@ THREADS ?= 4
 include $(CAVY_ROOT)/flow/slice.mk
 include $(CAVY_ROOT)/flow/top.mk
 -include $(CAVY_ROOT)/flow/checks.mk
+-include $(CAVY_ROOT)/flow/signoff.mk
 include $(CAVY_ROOT)/tools/sim.mk
 
 # sources
@@ -71,4 +72,5 @@ ci-equiv-top:
 
 # what CI runs on every landing
 ci: SIGNOFF_CHECKS = lock,design,bench,mutants
-ci: kit signoff-function flow check-placed-timing signoff-early check-floorplan equiv-slice ci-equiv-top
+ci: kit signoff-function flow check-placed-timing signoff-early check-floorplan test-check-floorplan \
+  test-ir-sum equiv-slice ci-equiv-top

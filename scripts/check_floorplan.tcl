@@ -29,20 +29,27 @@ proc check::um {value} { ord::dbu_to_microns $value }
 
 # export NAME = VALUE lines of a flow settings file
 proc check::settings {file root} {
-  set settings {}
+  set settings [dict create DESIGN_HOME $root]
   set stream [open $file]
   foreach line [split [read $stream] \n] {
     if {[regexp {^\s*export\s+(\w+)\s*=\s*(.*?)\s*$} $line -> name value]} {
-      dict set settings $name [string map [list {$(DESIGN_HOME)} $root] $value]
+      dict set settings $name $value
     }
   }
   close $stream
   return $settings
 }
 
+# A setting with each $(NAME) in it replaced by that setting
 proc check::setting {settings name} {
   if {![dict exists $settings $name]} { error "the flow settings have no $name" }
-  dict get $settings $name
+  set value [dict get $settings $name]
+  for {set depth 0} {[regexp {\$\((\w+)\)} $value -> reference]} {incr depth} {
+    if {$depth > 16} { error "the flow setting $name does not resolve" }
+    if {![dict exists $settings $reference]} { error "the flow setting $name uses \$($reference), which the settings lack" }
+    set value [string map [list "\$($reference)" [dict get $settings $reference]] $value]
+  }
+  return $value
 }
 
 # value of a 'set NAME VALUE' or 'variable NAME VALUE' line in a script
