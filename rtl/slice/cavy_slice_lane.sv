@@ -113,16 +113,20 @@ module cavy_slice_lane
       end
     end
 
-    // temporary read
+    // temporary read, by temporary within each component, then by component
+    logic [COMPONENTS-1:0][DWORD-1:0] component_mux;
+
     always_comb begin
       temp_mux = '0;
-      for (int context_index = 0; context_index < CONTEXTS; context_index++) begin
-        for (int temp = 0; temp < TEMPS_PER_CONTEXT; temp++) begin
-          for (int component = 0; component < COMPONENTS; component++) begin
-            temp_mux |= {DWORD{temp_select[context_index][temp] && component_select[component]}}
-                        & temp_value[context_index][temp][component];
+      for (int component = 0; component < COMPONENTS; component++) begin
+        component_mux[component] = '0;
+        for (int context_index = 0; context_index < CONTEXTS; context_index++) begin
+          for (int temp = 0; temp < TEMPS_PER_CONTEXT; temp++) begin
+            component_mux[component] |= {DWORD{temp_select[context_index][temp]}}
+                                        & temp_value[context_index][temp][component];
           end
         end
+        temp_mux |= {DWORD{component_select[component]}} & component_mux[component];
       end
     end
 
