@@ -89,10 +89,68 @@ set_output_delay {*}$reg -max 5000 $register_out
 set_output_delay {*}$reg -min 0 $register_out
 
 # scan ports
-set_input_delay {*}$core -max 450 [get_ports {scan_in[*]}]
-set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core -max 400 [get_ports {scan_out[*]}]
-set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+# Scan ports of the chains of one clock: the scan_in that feeds a register of
+# the clock and the scan_out that one drives, through the port buffer and the
+# repeaters that the repairs put on the way. The slices' chains and the
+# ports of an unstitched netlist reach no register here.
+proc chain_ports {clock} {
+  set found {}
+  foreach cell [all_registers -cells -clock $clock] {
+    set pins [get_pins -quiet -of_objects $cell]
+    set inputs {}
+    set outputs {}
+    foreach pin $pins {
+      set name [get_full_name $pin]
+      if {[string match */SI $name]} { lappend inputs $pin }
+      if {[string match */Q* $name]} { lappend outputs $pin }
+    }
+
+    # back from SI to a scan_in
+    set nets [get_nets -quiet -of_objects $inputs]
+    for {set level 0} {$level < 16 && [llength $nets]} {incr level} {
+      foreach port [get_ports -quiet -of_objects $nets] { lappend found [get_full_name $port] }
+      set next {}
+      foreach driver [get_pins -quiet -of_objects $nets -filter "direction == output"] {
+        set repeater [get_cells -of_objects $driver]
+        if {[regexp {^(BUF|INV|HB)} [get_property $repeater ref_name]]} {
+          lappend next {*}[get_nets -quiet -of_objects [get_pins -of_objects $repeater -filter "direction == input"]]
+        }
+      }
+      set nets $next
+    }
+
+    # on from the output to a scan_out
+    set nets [get_nets -quiet -of_objects $outputs]
+    for {set level 0} {$level < 16 && [llength $nets]} {incr level} {
+      foreach port [get_ports -quiet -of_objects $nets] { lappend found [get_full_name $port] }
+      set next {}
+      foreach load [get_pins -quiet -of_objects $nets -filter "direction == input"] {
+        set repeater [get_cells -of_objects $load]
+        if {[regexp {^(BUF|INV|HB)} [get_property $repeater ref_name]]} {
+          lappend next {*}[get_nets -quiet -of_objects [get_pins -of_objects $repeater -filter "direction == output"]]
+        }
+      }
+      set nets $next
+    }
+  }
+  lsort -unique [lsearch -all -inline -regexp $found {^scan_(in|out)\[}]
+}
+
+# Each chain's ports count from the clock of its own flops, as in shift, so
+# that no scan port starts a crossing into the fabric or register clock.
+set fabric_chains [chain_ports clk_fabric]
+set reg_chains [chain_ports clk_reg]
+foreach port [get_ports {scan_in[*] scan_out[*]}] {
+  set name [get_full_name $port]
+  set domain [expr {$name in $fabric_chains ? "fabric" : $name in $reg_chains ? "reg" : "core"}]
+  if {[string match scan_in* $name]} {
+    set_input_delay {*}[set $domain] -max 450 $port
+    set_input_delay {*}[set $domain] -min 0 $port
+  } else {
+    set_output_delay {*}[set $domain] -max 400 $port
+    set_output_delay {*}[set $domain] -min 0 $port
+  }
+}
 
 # The scan ports carry data only in shift, which the shift constraints time,
 # so their functional paths are not timed.

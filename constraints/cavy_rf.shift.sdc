@@ -71,21 +71,59 @@ port_budget $reg [get_ports {rst_reg_n reg_req reg_write reg_addr[*] reg_wdata[*
   [get_ports {reg_ack reg_rdata[*]}] $port_budget
 
 # scan chains
-# Each chain keeps to one clock domain, and its ports count from that
-# domain's clock. The domain is that of the flop on the chain's scan_out.
-# The slices' chains and unstitched ports go with the core clock.
-proc chain_outputs {clock} {
+# Scan ports of the chains of one clock: the scan_in that feeds a register of
+# the clock and the scan_out that one drives, through the port buffer and the
+# repeaters that the repairs put on the way. The slices' chains and the
+# ports of an unstitched netlist reach no register here.
+proc chain_ports {clock} {
   set found {}
   foreach cell [all_registers -cells -clock $clock] {
-    set nets [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
-    foreach port [get_ports -quiet -of_objects $nets] {
-      if {[string match scan_out* [get_full_name $port]]} { lappend found [get_full_name $port] }
+    set pins [get_pins -quiet -of_objects $cell]
+    set inputs {}
+    set outputs {}
+    foreach pin $pins {
+      set name [get_full_name $pin]
+      if {[string match */SI $name]} { lappend inputs $pin }
+      if {[string match */Q* $name]} { lappend outputs $pin }
+    }
+
+    # back from SI to a scan_in
+    set nets [get_nets -quiet -of_objects $inputs]
+    for {set level 0} {$level < 16 && [llength $nets]} {incr level} {
+      foreach port [get_ports -quiet -of_objects $nets] { lappend found [get_full_name $port] }
+      set next {}
+      foreach driver [get_pins -quiet -of_objects $nets -filter "direction == output"] {
+        set repeater [get_cells -of_objects $driver]
+        if {[regexp {^(BUF|INV|HB)} [get_property $repeater ref_name]]} {
+          lappend next {*}[get_nets -quiet -of_objects [get_pins -of_objects $repeater -filter "direction == input"]]
+        }
+      }
+      set nets $next
+    }
+
+    # on from the output to a scan_out
+    set nets [get_nets -quiet -of_objects $outputs]
+    for {set level 0} {$level < 16 && [llength $nets]} {incr level} {
+      foreach port [get_ports -quiet -of_objects $nets] { lappend found [get_full_name $port] }
+      set next {}
+      foreach load [get_pins -quiet -of_objects $nets -filter "direction == input"] {
+        set repeater [get_cells -of_objects $load]
+        if {[regexp {^(BUF|INV|HB)} [get_property $repeater ref_name]]} {
+          lappend next {*}[get_nets -quiet -of_objects [get_pins -of_objects $repeater -filter "direction == output"]]
+        }
+      }
+      set nets $next
     }
   }
-  return $found
+  lsort -unique [lsearch -all -inline -regexp $found {^scan_(in|out)\[}]
 }
 
-set chain_ports [dict create core {} fabric [chain_outputs clk_fabric] reg [chain_outputs clk_reg]]
+# Each chain keeps to one clock domain, and its ports count from that
+# domain's clock. The slices' chains and unstitched ports go with the core
+# clock.
+set chain_ports [dict create core {} \
+  fabric [lsearch -all -inline [chain_ports clk_fabric] scan_out*] \
+  reg [lsearch -all -inline [chain_ports clk_reg] scan_out*]]
 foreach port [get_ports {scan_out[*]}] {
   set name [get_full_name $port]
   if {$name ni [concat [dict get $chain_ports fabric] [dict get $chain_ports reg]]} {

@@ -10,9 +10,11 @@ stock place and route flow with the hooks in ``flow/top/`` and the stage
 targets of ``flow/top.mk``. The tools that run each step are listed in
 ``tools/``.
 
-Figures below come from the runs named with them. ``top-synth``,
-``top-floorplan`` and ``top-place`` write ``build/cavy_rf/synth``,
-``floorplan`` and ``place``, each with its ``stamp``.
+Figures below come from the runs named with them. The stage targets
+``top-synth``, ``top-floorplan``, ``top-place``, ``top-cts``, ``top-grt``,
+``top-route`` and ``top-final`` write ``build/cavy_rf/synth``, ``floorplan``,
+``place``, ``cts``, ``grt``, ``route`` and ``final``, each with its
+``stamp``.
 
 Top
 ---
@@ -198,6 +200,39 @@ SRAMs' M4 supply rails and are joined to them. The stacks above M5 use a cut
 pitch of 0.114 um, because the default via arrays break the V6 and V8 spacing
 rules. The platform gives M8 and M9 no resistance, so the kit copy of
 ``scripts/setup_kit.sh`` adds it to the RC script.
+
+The chip grid feeds each rail on M9 where the rail's own M8 and M9 straps
+cross, 98 points a rail. The sign-off configuration lists them as the supply
+sources:
+
+.. list-table:: Feed points
+   :header-rows: 1
+
+   * - Rail
+     - x (um)
+     - y (um)
+   * - VDD
+     - 29.2 + 40i, i = 0 to 13
+     - 29.2 + 40j, j = 0 to 6
+   * - VSS
+     - 9.2 + 40i, i = 0 to 13
+     - 9.2 + 40j, j = 0 to 6
+
+Every shape of both rails is connected (``check_power_grid`` on the
+clock-tree database of run top-cts-2). Each slice is fed by 125 stacks a
+rail, where its 25 pairs of M5 straps cross the five M8 rows of each rail
+over it.
+
+The static drop has not been judged by sign-off, which needs the routed
+layout. Our own estimate with the layout tool's analysis, at the feed points
+above and with the tool's default activity (132 mW in the top's own cells
+and SRAMs, the slices' power left out), reads a worst drop of 85 mV, or 13.6%
+of 0.63 V, against the top's share of 2% (run top-pdn-1). The drop lies in
+the strip, between the M8 rows, and comes from the M5 straps and the layers
+below them: M8 straps twice as dense change nothing, while M5 strap pairs
+every 2.7 um bring it to 8.6%. The grid is kept as planned until the strip's
+routing and power are settled, since every extra strap in the strip takes
+tracks from a strip that already overflows (see "Routing").
 
 Clocks and constraints
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -436,5 +471,199 @@ fewer buffers, and the timing repair went through.
 
 Runs 1 to 5 used the earlier slice outline of 138.24 x 233.28 um, and the
 RTL changed between some runs, so the rows compare causes rather than exact
-figures. Clock trees, routing, scan stitching of the top's chains and hold at
-FF are not run yet.
+figures. With the top's own scan chains stitched (below) the same flow reads
+-752 ps and -707 ns (run top-scan-1).
+
+Scan
+~~~~
+
+Every flop of the top is a mux-D scan flop, swapped in after the floorplan
+as in the slice (Cavy-RF implementation, "Scan"). The top has 83 pairs of
+``scan_in`` and ``scan_out`` ports. Bits 0 to 63 pass straight to the
+slices' own chains, 16 to a slice, and bits 64 to 82 carry the top's 19
+chains. The stitcher takes only the pairs that nothing uses yet: a
+``scan_in`` that feeds nothing and a ``scan_out`` that synthesis holds at a
+constant. It therefore serves both levels, and at the top it leaves the
+slices' pairs alone.
+
+After global placement the top's 13,269 flops are stitched by place, one
+clock domain to a chain and at most 1,000 flops a chain, in the same order as
+in the slice. The chain order is written to
+``build/cavy_rf/place/scan_chains.tsv``.
+
+.. list-table:: The top's own chains (RTL of f66f304, run top-grt-2)
+   :header-rows: 1
+
+   * - Domain
+     - Flops
+     - Chains (ports)
+     - Flops a chain
+   * - ``clk_core``
+     - 12,008
+     - 16 (64 to 79)
+     - 751, the last 743
+   * - ``clk_fabric``
+     - 1,172
+     - 2 (80, 81)
+     - 586
+   * - ``clk_reg``
+     - 89
+     - 1 (82)
+     - 89
+
+No chain ends on the first stage of a synchronizer. The first stages of the
+top's two-flop synchronizers take their synchronous reset through a gate, so
+a flop counts as a first stage when a flop of another clock domain reaches
+its D input through any gates, or an input port reaches it through buffers
+and inverters. The test is cautious and marks about 700 flops, the register
+port's held data among them. It only decides which flop may end a chain.
+
+The L2 hop nets are kept from the repairs, yet the next flop's SI pin must
+join them. The stitcher releases such a net for that connection alone, and
+no chain ends on one. ``scan_en`` reaches its 13,328 enable pins (flops and
+clock gates) through a tree of BUFx4 cells, built by halving the loads'
+places down to groups of 24 (1,024, 64 and 4 buffers). A tree buffer whose
+loads all lie in one region joins it. The 38 ports of the top's own chains
+get a buffer beside their pin once the chains are stitched, as every other
+port has.
+
+In both modes each chain's ports count from the clock of its own flops, so
+that no scan port starts a crossing. The constraints find that clock by a
+walk from the registers of ``clk_fabric`` and ``clk_reg`` to the ports,
+through the port buffers and the repeaters of the repairs, which on the
+fabric chains' 430 um way to the west edge are up to eight. The placed
+netlist, with ``scan_en`` held at 0, proves equal to the RTL (``make
+equiv-top``, 13 s).
+
+Clock trees
+~~~~~~~~~~~
+
+Each clock gets a tree of LVT buffers (BUFx4, BUFx8 and BUFx12) from its
+west-edge pin, with the clock wires estimated on M5
+(``flow/top/cts.tcl``, ``flow/top/cts_repair.tcl``).
+
+.. list-table:: Clock sinks
+   :header-rows: 1
+
+   * - Clock
+     - Sinks
+     - Where
+   * - ``clk_core``
+     - 12,008 flops, 61 clock gates, 4 slice clock pins, 16 SRAM clock pins
+     - strip, lane request bands, slices' north edges
+   * - ``clk_fabric``
+     - 1,172 flops
+     - the L2 stages in channels 0 and 2
+   * - ``clk_reg``
+     - 89 flops
+     - the register port at the west edge
+
+The slices are sinks of ``clk_core`` with the insertion delay that their
+timing views give, so the tree balances the top's registers against each
+slice's own registers. The SRAM clock pins are taken off the tree before it
+is built, since the tree builder would put them on a macro tree of their own,
+balanced apart from the registers around them. Once the tree stands, each
+SRAM clock pin goes onto the leaf net of the nearest register on an ungated
+branch of ``clk_core``. The leaves lie between 3 and 25 um from the SRAM
+pins.
+
+The channel regions are lifted while the tree is built and legalized. The
+tree builder and the legalizer keep every cell that belongs to no region out
+of all regions, which in the narrow channels put the fabric tree's buffers
+up to 100 um from the L2 flops (178 ps of skew and 584 ps edges, run
+top-cts-1). The regions come back afterwards, and every buffer or inverter
+whose loads all lie in one channel region joins it
+(``flow/top/keep_regions.tcl``). The repairs after the tree use the same
+rule.
+
+After the tree the constraints are read again with the tree built, so that
+the port budgets count from the mean register arrival, and setup and hold
+are repaired at SS and FF together. The SRAM inputs get 10 ps of hold margin
+beyond the flow's 5 ps, for their clock wire and the typical-only view.
+
+.. list-table:: Trees of run top-grt-2, with the views of the placed slice
+   :header-rows: 1
+
+   * - Clock
+     - Latency (ps)
+     - Skew of the tree (ps)
+     - Largest edge at a sink (ps)
+   * - ``clk_core``
+     - 1,020 to 1,076
+     - 56.2
+     - 2,024 (slice clock pins)
+   * - ``clk_fabric``
+     - 427 to 430
+     - 3.0
+     - 35
+   * - ``clk_reg``
+     - 82.9 to 83.5
+     - 0.5
+     - 17
+
+These ``clk_core`` figures are not those of the design. The views of the
+placed slice have no clock tree inside, so their ``clk_core`` pin carries the
+whole clock net of the slice, 1.58 pF. No buffer drives that with a sharp
+edge, and the tree delays every register of the top by about 1 ns to meet
+the slow slice pins. The same views give hold misses of up to -396 ps at
+the ALU edge, between a slice pin and a top pin on nets that no repair may
+touch. Hold repair is therefore held to ten passes until the views of the
+routed slice come in. With those views the tree is built again on the same
+rules.
+
+Routing
+~~~~~~~
+
+Signal nets route on M2 to M7 and clock nets on M4 to M7. Over the slices
+the top has M6 and M7 alone, since the slices' abstracts block M1 to M5. The
+global router takes a quarter off every layer's capacity, as the platform
+does, and has 30 rounds against congestion. Its result is kept even with
+overflow, so that the congestion can be judged
+(``build/cavy_rf/grt/reports/grt_overflow.txt`` and
+``5_1_grt_congestion.png``). ``make top-route`` starts detailed routing only
+when the global route has no overflow at all.
+
+The top does not route yet. Global routing overflows by 600,274 tracks with
+the RTL of f66f304 (run top-grt-2), and by 1,166,126 with the RTL before it
+(run top-grt-1):
+
+.. list-table:: Overflow by layer, run top-grt-2
+   :header-rows: 1
+
+   * - Layer
+     - Use
+     - Overflow (tracks)
+   * - M2
+     - 98.3%
+     - 136,294
+   * - M3
+     - 96.3%
+     - 19,515
+   * - M4
+     - 98.8%
+     - 133,240
+   * - M5
+     - 95.3%
+     - 22,736
+   * - M6
+     - 71.5%
+     - 227,144
+   * - M7
+     - 54.9%
+     - 61,345
+
+The use of M2 to M5 counts the slices' blockages as full. The overflow lies
+in the strip east of the sequencer's room, around the SRAM pairs, and in the
+lane request bands above the slices, about 19% of the die. M6 and M7 over
+the slices stay lightly used, because the crowded nets run between the
+strip's own cells and the SRAM pins. With only 0.05 taken off each layer the
+overflow is still 334,086 tracks, so it calls for fewer wires in the strip or
+a taller strip, not for other routing settings.
+
+Detailed routing and filler cells (``top-route``) and the final stage
+(``top-final``) follow once the global route is clean. The final stage
+writes ``build/cavy_rf/final/cavy_rf.def``, the netlist ``cavy_rf.v`` and
+``cavy_rf.gds``. The GDS takes in the slice's routed GDS from
+``build/cavy_slice/final/cavy_slice.gds`` and fails while that file is
+missing. The kit has no layout of ``fakeram_256x64``, so the SRAM cells stay
+empty in the GDS, and sign-off takes them as black boxes.

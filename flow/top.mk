@@ -1,4 +1,5 @@
-# cavy_rf stages: synthesis, floorplan and placement
+# cavy_rf stages: synthesis, floorplan, placement, clock tree, global and
+# detailed route, and the final database with its GDS
 # Each stage writes build/cavy_rf/STAGE/ with its database and a DEF, and runs
 # again only when the content of its inputs changes (scripts/stage.sh). The
 # slices come in as the views of flow/slice_views.mk.
@@ -20,12 +21,15 @@ TOP_HOOKS := $(CAVY_ROOT)/flow/top/plan.tcl $(CAVY_ROOT)/flow/top/report.tcl \
   $(CAVY_ROOT)/flow/common/report_stage.tcl
 
 # the stock flow, one stage folder each
+TOP_SLICE_GDS := $(SLICE_BUILD)/final/cavy_slice.gds
 top_flow = $(PNR_FLOW) DESIGN_CONFIG=$(TOP_CONFIG) DESIGN_HOME=$(CAVY_ROOT) \
-  PLATFORM_DIR=$(KIT_DIR) SLICE_VIEWS=$(SLICE_VIEWS) WORK_HOME=$(1) RESULTS_DIR=$(1) \
+  PLATFORM_DIR=$(KIT_DIR) SLICE_VIEWS=$(SLICE_VIEWS) SLICE_GDS=$(TOP_SLICE_GDS) WORK_HOME=$(1) RESULTS_DIR=$(1) \
   LOG_DIR=$(1)/logs REPORTS_DIR=$(1)/reports OBJECTS_DIR=$(1)/objects
 
+# The fourth argument times a stage behind the clock tree, with wires from
+# placement or from extraction.
 top_report = PLATFORM_DIR=$(KIT_DIR) SLICE_VIEWS=$(SLICE_VIEWS) STAGE_ODB=$(1) \
-  STAGE_SDC=$(TOP_SDC) STAGE_REPORTS=$(2) STAGE_TIMING=$(3) \
+  STAGE_SDC=$(TOP_SDC) STAGE_REPORTS=$(2) STAGE_TIMING=$(3) STAGE_TREE=$(4) \
   $(PNR_RUN) $(CAVY_ROOT)/flow/top/report.tcl > $(2)/report.log 2>&1
 
 top_picture = PLATFORM_DIR=$(KIT_DIR) SLICE_VIEWS=$(SLICE_VIEWS) PICTURE_DEF=$(1).def \
@@ -33,7 +37,7 @@ top_picture = PLATFORM_DIR=$(KIT_DIR) SLICE_VIEWS=$(SLICE_VIEWS) PICTURE_DEF=$(1
 
 top_def = $(call top_flow,$(1)) $(2).odb.def && mv $(1)/$(2).odb.def $(1)/$(2).def
 
-.PHONY: top-synth top-floorplan top-place top-clean
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-clean
 
 # synthesis: netlist, its database and the outline
 TOP_SYNTH := $(TOP_BUILD)/synth
@@ -72,7 +76,7 @@ top-floorplan: top-synth
 	  $(CAVY_ROOT)/flow/slice/taps.tcl $(CAVY_ROOT)/flow/top/pdn.tcl \
 	  $(CAVY_ROOT)/flow/top/picture.py $(TOP_HOOKS)
 
-# placement: global placement, repairs, detailed placement, picture
+# placement: global placement, scan chains, repairs, detailed placement, picture
 # The placed database is the one after timing repair (3_6), copied to 3_place.
 TOP_PLACE := $(TOP_BUILD)/place
 top-place: top-floorplan
@@ -85,7 +89,65 @@ top-place: top-floorplan
 	  $(call top_picture,$(TOP_PLACE)/3_place)' \
 	  $(TOP_FLOORPLAN)/stamp $(TOP_CONFIG) $(TOP_SDC) $(CAVY_ROOT)/tools/flow.mk \
 	  $(CAVY_ROOT)/flow/top/prepare.tcl $(CAVY_ROOT)/flow/top/port_buffers.tcl $(CAVY_ROOT)/flow/top/placed.tcl \
-	  $(CAVY_ROOT)/flow/top/picture.py $(TOP_HOOKS)
+	  $(CAVY_ROOT)/flow/common/scan_stitch.tcl $(CAVY_ROOT)/flow/top/picture.py $(TOP_HOOKS)
+
+# clock tree: SRAM clocks off the tree builder and back on the register
+# tree, port budgets against the tree, setup and hold repair at both corners
+TOP_CTS := $(TOP_BUILD)/cts
+top-cts: top-place
+	@$(STAGE) $(TOP_CTS) '$(PNR_FLOW)' '\
+	  cp $(TOP_PLACE)/3_place.odb $(TOP_PLACE)/3_place.sdc $(TOP_CTS)/ && \
+	  $(call top_flow,$(TOP_CTS)) do-cts > $(TOP_CTS)/flow.log 2>&1 && \
+	  $(call top_def,$(TOP_CTS),4_cts) >> $(TOP_CTS)/flow.log 2>&1 && \
+	  $(call top_report,$(TOP_CTS)/4_cts.odb,$(TOP_CTS)/reports,0,placement) && \
+	  $(call top_picture,$(TOP_CTS)/4_cts)' \
+	  $(TOP_PLACE)/stamp $(TOP_CONFIG) $(TOP_SDC) $(CAVY_ROOT)/tools/flow.mk \
+	  $(CAVY_ROOT)/flow/top/prepare.tcl $(CAVY_ROOT)/flow/top/cts.tcl $(CAVY_ROOT)/flow/top/cts_repair.tcl \
+	  $(CAVY_ROOT)/flow/top/keep_regions.tcl $(CAVY_ROOT)/flow/top/picture.py $(TOP_HOOKS)
+
+# global route: overflow by layer, congestion picture, timing on the routes
+TOP_GRT := $(TOP_BUILD)/grt
+top-grt: top-cts
+	@$(STAGE) $(TOP_GRT) '$(PNR_FLOW)' '\
+	  cp $(TOP_CTS)/4_cts.odb $(TOP_CTS)/4_cts.sdc $(TOP_GRT)/ && \
+	  $(call top_flow,$(TOP_GRT)) do-grt > $(TOP_GRT)/flow.log 2>&1 && \
+	  $(call top_def,$(TOP_GRT),5_1_grt) >> $(TOP_GRT)/flow.log 2>&1 && \
+	  $(call top_report,$(TOP_GRT)/5_1_grt.odb,$(TOP_GRT)/reports,0,) && \
+	  python3 $(CAVY_ROOT)/flow/common/congestion_picture.py $(TOP_GRT)/reports/grt_gcells.csv \
+	    $(TOP_GRT)/reports/grt_macros.csv $(TOP_GRT)/5_1_grt_congestion.png > $(TOP_GRT)/picture.log 2>&1' \
+	  $(TOP_CTS)/stamp $(TOP_CONFIG) $(TOP_SDC) $(CAVY_ROOT)/tools/flow.mk \
+	  $(CAVY_ROOT)/flow/top/prepare.tcl $(CAVY_ROOT)/flow/top/grt.tcl $(CAVY_ROOT)/flow/top/grt_report.tcl \
+	  $(CAVY_ROOT)/flow/common/congestion_picture.py $(TOP_HOOKS)
+
+# detailed route and filler cells, only after a global route without
+# overflow
+TOP_ROUTE := $(TOP_BUILD)/route
+top-route: top-grt
+	@grep -q '^total_overflow 0$$' $(TOP_GRT)/reports/grt_overflow.txt || \
+	  { echo "top-route: global route overflows ($$(tail -n 1 $(TOP_GRT)/reports/grt_overflow.txt)), see $(TOP_GRT)/reports" >&2; exit 1; }
+	@$(STAGE) $(TOP_ROUTE) '$(PNR_FLOW)' '\
+	  cp $(TOP_GRT)/5_1_grt.odb $(TOP_GRT)/5_1_grt.sdc $(TOP_ROUTE)/ && \
+	  $(call top_flow,$(TOP_ROUTE)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(TOP_ROUTE)/flow.log 2>&1 && \
+	  $(call top_def,$(TOP_ROUTE),5_route) >> $(TOP_ROUTE)/flow.log 2>&1 && \
+	  $(call top_report,$(TOP_ROUTE)/5_route.odb,$(TOP_ROUTE)/reports,0,extracted) && \
+	  $(call top_picture,$(TOP_ROUTE)/5_route)' \
+	  $(TOP_GRT)/stamp $(TOP_CONFIG) $(TOP_SDC) $(CAVY_ROOT)/tools/flow.mk $(TOP_HOOKS)
+
+# final database, DEF, netlist and GDS
+# The GDS takes in the slice's routed GDS and fails while there is none. The
+# kit has no layout of the group memory SRAM, so its cell stays empty.
+TOP_FINAL := $(TOP_BUILD)/final
+top-final: top-route
+	@$(STAGE) $(TOP_FINAL) '$(PNR_FLOW)' '\
+	  cp $(TOP_ROUTE)/5_route.odb $(TOP_ROUTE)/5_route.sdc $(TOP_FINAL)/ && \
+	  $(call top_flow,$(TOP_FINAL)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report > $(TOP_FINAL)/flow.log 2>&1 && \
+	  cp $(TOP_FINAL)/6_final.def $(TOP_FINAL)/cavy_rf.def && \
+	  cp $(TOP_FINAL)/6_final.v $(TOP_FINAL)/cavy_rf.v' \
+	  $(TOP_ROUTE)/stamp $(TOP_CONFIG) $(TOP_SDC) $(CAVY_ROOT)/tools/flow.mk
+	@$(STAGE) $(TOP_FINAL)/merge '$(PNR_FLOW)' '\
+	  $(call top_flow,$(TOP_FINAL)) do-gds > $(TOP_FINAL)/merge/flow.log 2>&1 && \
+	  cp $(TOP_FINAL)/6_final.gds $(TOP_FINAL)/cavy_rf.gds' \
+	  $(TOP_FINAL)/stamp $(TOP_SLICE_GDS) $(KIT_DIR)/.stamp $(TOP_CONFIG)
 
 top-clean:
 	rm -rf $(TOP_BUILD)

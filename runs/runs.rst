@@ -98,3 +98,58 @@ router's. Area is standard-cell area without taps and fill.
      - not run
      - not run
      - 14,631
+   * - top-scan-1
+     - 2026-12-21
+     - 1642757 (RTL 75852ea) with the top's chains stitched
+     - top
+     - placement
+     - -752.0
+     - -706,924
+     - +21.7 (ideal clocks)
+     - not run (estimate 648%)
+     - not run
+     - 14,645
+   * - top-cts-1
+     - 2026-12-21
+     - as top-scan-1, with the clock-tree stage
+     - top
+     - clock tree (stopped in hold repair)
+     - -1,986.2 (before repair)
+     - -2,276,505
+     - -348, then -866 during repair
+     - not run
+     - not run
+     - not recorded
+   * - top-cts-2
+     - 2026-12-21
+     - as top-cts-1, channel regions lifted during the tree
+     - top
+     - clock tree
+     - -1,863.4
+     - -2,314,909
+     - -396.9 SS
+     - not run
+     - not run
+     - 15,015
+   * - top-grt-1
+     - 2026-12-21
+     - as top-cts-2
+     - top
+     - global route
+     - -1,953.0
+     - -3,403,727
+     - -355.5 SS, -287.7 FF
+     - 1,166,126
+     - not run
+     - 15,015
+   * - top-grt-2
+     - 2026-12-21
+     - e8cb61b (RTL f66f304) with the clock-tree and route stages
+     - top
+     - global route
+     - -1,499.6 (placed -1,093.5)
+     - -2,940,402
+     - -395.9 SS, -236.3 FF
+     - 600,274
+     - not run
+     - 14,530

@@ -50,3 +50,31 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by location after placement"
+
+# Supply feed points: the chip grid feeds each rail where its own M8 and M9
+# straps cross, on a 40 um pitch both ways (flow/top/pdn.tcl).
+[power]
+sources.VDD = [
+  ["M9", 29.2, 29.2], ["M9", 69.2, 29.2], ["M9", 109.2, 29.2], ["M9", 149.2, 29.2], ["M9", 189.2, 29.2], ["M9", 229.2, 29.2], ["M9", 269.2, 29.2], ["M9", 309.2, 29.2], ["M9", 349.2, 29.2], ["M9", 389.2, 29.2], ["M9", 429.2, 29.2], ["M9", 469.2, 29.2], ["M9", 509.2, 29.2], ["M9", 549.2, 29.2],
+  ["M9", 29.2, 69.2], ["M9", 69.2, 69.2], ["M9", 109.2, 69.2], ["M9", 149.2, 69.2], ["M9", 189.2, 69.2], ["M9", 229.2, 69.2], ["M9", 269.2, 69.2], ["M9", 309.2, 69.2], ["M9", 349.2, 69.2], ["M9", 389.2, 69.2], ["M9", 429.2, 69.2], ["M9", 469.2, 69.2], ["M9", 509.2, 69.2], ["M9", 549.2, 69.2],
+  ["M9", 29.2, 109.2], ["M9", 69.2, 109.2], ["M9", 109.2, 109.2], ["M9", 149.2, 109.2], ["M9", 189.2, 109.2], ["M9", 229.2, 109.2], ["M9", 269.2, 109.2], ["M9", 309.2, 109.2], ["M9", 349.2, 109.2], ["M9", 389.2, 109.2], ["M9", 429.2, 109.2], ["M9", 469.2, 109.2], ["M9", 509.2, 109.2], ["M9", 549.2, 109.2],
+  ["M9", 29.2, 149.2], ["M9", 69.2, 149.2], ["M9", 109.2, 149.2], ["M9", 149.2, 149.2], ["M9", 189.2, 149.2], ["M9", 229.2, 149.2], ["M9", 269.2, 149.2], ["M9", 309.2, 149.2], ["M9", 349.2, 149.2], ["M9", 389.2, 149.2], ["M9", 429.2, 149.2], ["M9", 469.2, 149.2], ["M9", 509.2, 149.2], ["M9", 549.2, 149.2],
+  ["M9", 29.2, 189.2], ["M9", 69.2, 189.2], ["M9", 109.2, 189.2], ["M9", 149.2, 189.2], ["M9", 189.2, 189.2], ["M9", 229.2, 189.2], ["M9", 269.2, 189.2], ["M9", 309.2, 189.2], ["M9", 349.2, 189.2], ["M9", 389.2, 189.2], ["M9", 429.2, 189.2], ["M9", 469.2, 189.2], ["M9", 509.2, 189.2], ["M9", 549.2, 189.2],
+  ["M9", 29.2, 229.2], ["M9", 69.2, 229.2], ["M9", 109.2, 229.2], ["M9", 149.2, 229.2], ["M9", 189.2, 229.2], ["M9", 229.2, 229.2], ["M9", 269.2, 229.2], ["M9", 309.2, 229.2], ["M9", 349.2, 229.2], ["M9", 389.2, 229.2], ["M9", 429.2, 229.2], ["M9", 469.2, 229.2], ["M9", 509.2, 229.2], ["M9", 549.2, 229.2],
+  ["M9", 29.2, 269.2], ["M9", 69.2, 269.2], ["M9", 109.2, 269.2], ["M9", 149.2, 269.2], ["M9", 189.2, 269.2], ["M9", 229.2, 269.2], ["M9", 269.2, 269.2], ["M9", 309.2, 269.2], ["M9", 349.2, 269.2], ["M9", 389.2, 269.2], ["M9", 429.2, 269.2], ["M9", 469.2, 269.2], ["M9", 509.2, 269.2], ["M9", 549.2, 269.2],
+]
+sources.VSS = [
+  ["M9", 9.2, 9.2], ["M9", 49.2, 9.2], ["M9", 89.2, 9.2], ["M9", 129.2, 9.2], ["M9", 169.2, 9.2], ["M9", 209.2, 9.2], ["M9", 249.2, 9.2], ["M9", 289.2, 9.2], ["M9", 329.2, 9.2], ["M9", 369.2, 9.2], ["M9", 409.2, 9.2], ["M9", 449.2, 9.2], ["M9", 489.2, 9.2], ["M9", 529.2, 9.2],
+  ["M9", 9.2, 49.2], ["M9", 49.2, 49.2], ["M9", 89.2, 49.2], ["M9", 129.2, 49.2], ["M9", 169.2, 49.2], ["M9", 209.2, 49.2], ["M9", 249.2, 49.2], ["M9", 289.2, 49.2], ["M9", 329.2, 49.2], ["M9", 369.2, 49.2], ["M9", 409.2, 49.2], ["M9", 449.2, 49.2], ["M9", 489.2, 49.2], ["M9", 529.2, 49.2],
+  ["M9", 9.2, 89.2], ["M9", 49.2, 89.2], ["M9", 89.2, 89.2], ["M9", 129.2, 89.2], ["M9", 169.2, 89.2], ["M9", 209.2, 89.2], ["M9", 249.2, 89.2], ["M9", 289.2, 89.2], ["M9", 329.2, 89.2], ["M9", 369.2, 89.2], ["M9", 409.2, 89.2], ["M9", 449.2, 89.2], ["M9", 489.2, 89.2], ["M9", 529.2, 89.2],
+  ["M9", 9.2, 129.2], ["M9", 49.2, 129.2], ["M9", 89.2, 129.2], ["M9", 129.2, 129.2], ["M9", 169.2, 129.2], ["M9", 209.2, 129.2], ["M9", 249.2, 129.2], ["M9", 289.2, 129.2], ["M9", 329.2, 129.2], ["M9", 369.2, 129.2], ["M9", 409.2, 129.2], ["M9", 449.2, 129.2], ["M9", 489.2, 129.2], ["M9", 529.2, 129.2],
+  ["M9", 9.2, 169.2], ["M9", 49.2, 169.2], ["M9", 89.2, 169.2], ["M9", 129.2, 169.2], ["M9", 169.2, 169.2], ["M9", 209.2, 169.2], ["M9", 249.2, 169.2], ["M9", 289.2, 169.2], ["M9", 329.2, 169.2], ["M9", 369.2, 169.2], ["M9", 409.2, 169.2], ["M9", 449.2, 169.2], ["M9", 489.2, 169.2], ["M9", 529.2, 169.2],
+  ["M9", 9.2, 209.2], ["M9", 49.2, 209.2], ["M9", 89.2, 209.2], ["M9", 129.2, 209.2], ["M9", 169.2, 209.2], ["M9", 209.2, 209.2], ["M9", 249.2, 209.2], ["M9", 289.2, 209.2], ["M9", 329.2, 209.2], ["M9", 369.2, 209.2], ["M9", 409.2, 209.2], ["M9", 449.2, 209.2], ["M9", 489.2, 209.2], ["M9", 529.2, 209.2],
+  ["M9", 9.2, 249.2], ["M9", 49.2, 249.2], ["M9", 89.2, 249.2], ["M9", 129.2, 249.2], ["M9", 169.2, 249.2], ["M9", 209.2, 249.2], ["M9", 249.2, 249.2], ["M9", 289.2, 249.2], ["M9", 329.2, 249.2], ["M9", 369.2, 249.2], ["M9", 409.2, 249.2], ["M9", 449.2, 249.2], ["M9", 489.2, 249.2], ["M9", 529.2, 249.2],
+]
+
+# coverage exclusions
+[[coverage.exclude]]
+module = "cavy_seq_queue"
+text = ["assign ring_read_wait = (read_pointer"]
+reason = "the ring has QUEUE_DEPTH - 1 (3) entries and both pointers wrap from 2 to 0, so the read pointer never holds 3 and the zero arm of the guard is never taken"

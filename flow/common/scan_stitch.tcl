@@ -1,6 +1,6 @@
 # Scan chains stitched by location after global placement. Each clock domain
-# gets its share of the scan_in/scan_out port pairs, a chain holds at most
-# 1,000 flops, and scan_en gets a placed buffer tree.
+# gets its share of the free scan_in/scan_out port pairs, a chain holds at
+# most 1,000 flops, and scan_en gets a placed buffer tree.
 
 namespace eval scan {
   variable chain_limit 1000
@@ -55,23 +55,91 @@ proc scan::domain {flop} {
   return "unknown"
 }
 
-# A synchronizer's first stage is fed, through buffers and inverters only,
-# from an input port or from a flop of another domain.
+# A synchronizer's first stage is fed from an input port through buffers and
+# inverters only, or from a flop of another domain through any gates.
 proc scan::first_stage {flop domains} {
-  set net [[$flop findITerm D] getNet]
-  for {set depth 0} {$net ne "NULL" && $depth < 8} {incr depth} {
+  set own [dict get $domains $flop]
+  set queue [list [list [[$flop findITerm D] getNet] 0 1]]
+  while {[llength $queue]} {
+    set queue [lassign $queue entry]
+    lassign $entry net depth repeaters
+    if {$net eq "NULL" || $depth >= 8} continue
     set source [scan::driver $net]
-    if {$source eq "NULL"} { return 0 }
-    if {[string match *dbBTerm* $source]} { return 1 }
+    if {$source eq "NULL"} continue
+    if {[string match *dbBTerm* $source]} {
+      if {$repeaters} { return 1 }
+      continue
+    }
     set inst [$source getInst]
     if {[dict exists $domains $inst]} {
-      return [expr {[dict get $domains $inst] ne [dict get $domains $flop]}]
+      if {[dict get $domains $inst] ne $own} { return 1 }
+      continue
     }
-    set master [[$inst getMaster] getName]
-    if {![regexp {^(BUF|INV|HB)} $master]} { return 0 }
-    set net [[$inst findITerm A] getNet]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isSequential]} continue
+    set through [expr {$repeaters && [regexp {^(BUF|INV|HB)} [$master getName]]}]
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal]} {
+        lappend queue [list [$input getNet] [expr {$depth + 1}] $through]
+      }
+    }
   }
   return 0
+}
+
+# Nets kept from the repairs take the scan wiring too, so they are released
+# for the connection alone.
+proc scan::connect {term net} {
+  set kept [$net isDoNotTouch]
+  if {$kept} { $net setDoNotTouch 0 }
+  $term connect $net
+  if {$kept} { $net setDoNotTouch 1 }
+}
+
+# A chain's last flop drives scan_out, so it must not be a synchronizer's
+# first stage, nor drive a net that the repairs may not buffer.
+proc scan::may_end {flop domains} {
+  set out [scan::output $flop]
+  if {$out ne "NULL" && [$out getNet] ne "NULL" && [[$out getNet] isDoNotTouch]} { return 0 }
+  expr {![scan::first_stage $flop $domains]}
+}
+
+# A scan port pair is free while its scan_in feeds nothing and its scan_out
+# is open or held constant. At a top the pairs that pass to the partitions
+# are in use.
+proc scan::free_pair {scan_in scan_out} {
+  if {$scan_out eq "NULL"} { return 0 }
+  set net [$scan_in getNet]
+  if {$net ne "NULL" && [llength [$net getITerms]]} { return 0 }
+  set net [$scan_out getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 8} {incr depth} {
+    set source [scan::driver $net]
+    if {$source eq "NULL"} { return 1 }
+    if {[string match *dbBTerm* $source]} { return 0 }
+    set master [[$source getInst] getMaster]
+    if {[string match TIE* [$master getName]]} { return 1 }
+    if {![regexp {^(BUF|INV|HB)} [$master getName]]} { return 0 }
+    set net [[[$source getInst] findITerm A] getNet]
+  }
+  expr {$net eq "NULL"}
+}
+
+# The constant that held a scan_out goes once nothing else reads it.
+proc scan::drop_unread {net} {
+  while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { return }
+    }
+    set next NULL
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set input [$inst findITerm A]
+      if {$input ne "NULL"} { set next [$input getNet] }
+      odb::dbInst_destroy $inst
+    }
+    odb::dbNet_destroy $net
+    set net $next
+  }
 }
 
 # Flops of one chain, north to south in the west half and back up in the
@@ -138,11 +206,19 @@ proc scan::buffer_tree {net master fanout prefix} {
       set y [expr {int(([tcl::mathop::+ {*}$ys]) / [llength $ys])}]
       $buffer setLocation $x $y
       $buffer setPlacementStatus PLACED
+      set homes {}
       foreach load $group {
         set iterm [lindex $load 0]
         $iterm disconnect
         $iterm connect $leaf
+        dict set homes [[$iterm getInst] getGroup] 1
       }
+
+      # A buffer whose loads all lie in one region joins it, since the
+      # legalizer would else move it out, as far as a channel's length.
+      set home [dict keys $homes]
+      if {[llength $home] == 1 && $home ne "NULL"} { $home addInst $buffer }
+
       [$buffer findITerm A] connect $net
       [$buffer findITerm Y] connect $leaf
       incr index
@@ -188,15 +264,19 @@ proc scan_stitch {} {
   set block [ord::get_db_block]
   set db [ord::get_db]
 
-  # ports
+  # free port pairs
   set ports {}
   foreach bterm [$block getBTerms] {
     if {[regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> index]} {
-      dict set ports $index [list $bterm [$block findBTerm "scan_out\[$index\]"]]
+      set scan_out [$block findBTerm "scan_out\[$index\]"]
+      if {[scan::free_pair $bterm $scan_out]} {
+        dict set ports $index [list $bterm $scan_out]
+      }
     }
   }
   set indexes [lsort -integer [dict keys $ports]]
-  if {![llength $indexes]} { utl::error FLW 912 "scan_stitch: no scan_in ports" }
+  if {![llength $indexes]} { utl::error FLW 912 "scan_stitch: no free scan_in ports" }
+  utl::info FLW 918 "scan_stitch: [llength $indexes] free scan port pairs, from scan_in\[[lindex $indexes 0]\]"
 
   # flops by domain
   set domains {}
@@ -249,9 +329,8 @@ proc scan_stitch {} {
       lassign [dict get $ports $index] scan_in scan_out
       set chain [scan::order [lrange $flops [expr {$part * $size}] [expr {($part + 1) * $size - 1}]] $scan::band]
 
-      # A chain must not end on a synchronizer's first stage.
       for {set last [expr {[llength $chain] - 1}]} {$last > 0} {incr last -1} {
-        if {![scan::first_stage [lindex $chain $last] $domains]} break
+        if {[scan::may_end [lindex $chain $last] $domains]} break
       }
       if {$last < [llength $chain] - 1} {
         set chain [concat [lreplace $chain $last $last] [list [lindex $chain $last]]]
@@ -260,7 +339,7 @@ proc scan_stitch {} {
       set net [scan::port_net $block $scan_in]
       set position 0
       foreach flop $chain {
-        [$flop findITerm SI] connect $net
+        scan::connect [$flop findITerm SI] $net
         set out [scan::output $flop]
         set net [$out getNet]
         if {$net eq "NULL"} {
@@ -271,18 +350,11 @@ proc scan_stitch {} {
         incr position
       }
 
-      # scan_out leaves its tie cell for the chain's last flop
+      # scan_out leaves its constant for the chain's last flop
       set old [$scan_out getNet]
       if {$old ne "NULL"} {
         $scan_out disconnect
-        set loads [llength [$old getBTerms]]
-        foreach iterm [$old getITerms] {
-          if {[$iterm isInputSignal]} { incr loads }
-        }
-        if {!$loads} {
-          foreach iterm [$old getITerms] { odb::dbInst_destroy [$iterm getInst] }
-          odb::dbNet_destroy $old
-        }
+        scan::drop_unread $old
       }
       $scan_out connect $net
       utl::info FLW 915 "scan_stitch: chain $index ($domain) holds [llength $chain] flops"
@@ -306,6 +378,9 @@ proc scan_stitch {} {
   }
   utl::info FLW 917 "scan_stitch: scan_en reaches $enables enable pins through [llength $repeaters] repeaters"
   scan::buffer_tree $enable [$db findMaster $scan::buffer] $scan::fanout scan_en_tree
+
+  # The tree's cells are made here, so their supply pins are joined here.
+  global_connect
 }
 
 scan_stitch

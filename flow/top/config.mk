@@ -47,3 +47,31 @@ export PRE_GLOBAL_PLACE_TCL = $(DESIGN_HOME)/flow/top/port_buffers.tcl
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_HOME)/flow/top/placed.tcl
 export PRE_RESIZE_TCL = $(DESIGN_HOME)/flow/top/prepare.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(DESIGN_HOME)/flow/top/prepare.tcl
+
+# clock tree
+# The SRAM clock pins leave the tree builder and join the register tree
+# afterwards, and the repair runs in the hook, once the SDC sees the tree.
+# The flow unsets SDC_FILE before the hook, so the path goes under a name of
+# its own.
+export CAVY_SDC = $(SDC_FILE)
+export PRE_CTS_TCL = $(DESIGN_HOME)/flow/top/cts.tcl
+export POST_CTS_TCL = $(DESIGN_HOME)/flow/top/cts_repair.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 25 \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 5
+export CAVY_SRAM_HOLD_MARGIN = 10
+
+# global route
+# The repair after global route is skipped, since the clock is missed by far
+# (see the run records), and overflow is reported rather than fatal, so that
+# the congestion can be judged. Detailed routing refuses any overflow.
+export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_HOME)/flow/top/grt.tcl
+export POST_GLOBAL_ROUTE_TCL = $(DESIGN_HOME)/flow/top/grt_report.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -allow_congestion -verbose
+export SKIP_INCREMENTAL_REPAIR = 1
+
+# final GDS
+# flow/top.mk gives SLICE_GDS, the slice's routed GDS.
+export ADDITIONAL_GDS = $(SLICE_GDS)
+export GDS_ALLOW_EMPTY = fakeram_256x64
