@@ -87,8 +87,7 @@ Regions hold the logic that belongs beside one macro:
      - Cells
    * - ``bank_pairK``
      - pin channel of SRAM pair k
-     - the two banks' output and merge registers and the gates that drive
-       the SRAM pins
+     - the gates that drive the two banks' SRAM pins
    * - ``lane_requestS``
      - 4.32 um band just above slice s, over the span of its north pins
      - the first lane request registers of slice s
@@ -102,7 +101,10 @@ Regions hold the logic that belongs beside one macro:
 
 The placer keeps every other cell out of a region, so the regions are small.
 The bank logic sits by its SRAM because the SRAM outputs are weak and the
-store merge runs from an SRAM's outputs back to its own inputs. The lane
+store merge runs from an SRAM's outputs back to its own inputs. The store
+data registers are not held there: they take their lanes' data from the
+second request register across the strip, and the merge cycle after them
+has time to spare, so the placer puts them between the two. The lane
 request registers take the group memory rows, which leave the slices
 unregistered with a budget of 180 ps. The second request register has no
 region: the placer puts it in the strip between the banks it feeds, so that
@@ -164,9 +166,13 @@ and holds them in channel 1. Each hop then spans one slice, about 144 um.
 After global placement each repeater is moved level with its two ends,
 because the placer spreads them along the channel by density alone. Stage 2
 and the output gates are cleared by 18 copies of the fabric reset, one for
-each 32 bits, which sit in channel 2 beside their gates, because the gates
+each 32 bits, which are held in channel 2 with their gates, because the gates
 act after the last stage within the port's budget. A single copy for all 576
-gates missed by 522 ps in top-place-1.
+gates missed by 522 ps in top-place-1 and by 575 ps in top-place-5b. The
+test bypass of the reset pin clears the output gates by a net of its own.
+When it followed the copies, as one gate for each group, the placer put
+those gates at the top of the channel beside the test pins, and the copies
+missed by 376 ps (top-place-4).
 
 The nets of a hop cross a slice, where no row lies, so a buffer that a repair
 puts on them would land in the strip and lead the wire there and back. These
@@ -358,12 +364,24 @@ data goes through a register beside its bank, and the hold flag has a copy
 for each side that reads it. Neither latency changed: the clause path keeps
 its spare cycle, and the group memory load still takes 9 cycles.
 
-After these changes the top misses the clock by 445 ps (top-place-3). The
-worst groups left are the grant control (the transfer decision and the
-pending lanes, whose registers the placer spreads over the strip), the
-return crossbar from the SRAM outputs, the store data select, ``exp_ready``
-and ``tex_valid`` to their lane copies, and the stage 2 clear, each with
-long strings of repair buffers rather than deep logic.
+After these changes the top missed the clock by 445 ps (top-place-3). In
+top-place-6 the grants register their transfer decision a cycle ahead, in a
+copy for each clock gate it opens, and tell whether a round clears the word
+without the lane priority. Each lane has a return register for each side of
+the strip, so the crossbar in the SRAM cycle spans eight banks, and the
+store data registers are placed between the second request register and
+their bank. The top then misses by 209 to 279 ps on the same RTL, which
+shows how much of each figure the placement decides. The worst groups left
+are ``l2_out`` behind the fabric reset copies and ``alu_op_valid`` behind
+its clear registers, which the placer leaves anywhere between the reset
+synchronizer and their gates, the east return registers of lanes 0 to 7,
+which it puts beside their lanes, and the store data select.
+
+Nearly all of these are wire. On paths over 300 um the repairs reach 720 to
+1,060 ps/mm, where well-spaced repeaters on M4 to M7 give about 330 ps/mm.
+At that rate every group of top-place-6c would pass but three sequencer
+paths of logic, the dispatch handshake and the scoreboard's free count, at
+-50 to -59 ps.
 
 .. list-table:: Placement runs, in order
    :header-rows: 1
@@ -419,6 +437,33 @@ long strings of repair buffers rather than deep logic.
      - RTL: hold flag copies, store keep registered (top-place-3)
      - -445 ps
      - 25,468
+   * - 12
+     - RTL: export copies through a clock gate, L2 clear groups
+       (top-place-4)
+     - -376 ps
+     - 25,678
+   * - 13
+     - RTL: bank output registers, bypass of the last round (top-place-5a)
+     - -579 ps
+     - 26,035
+   * - 14
+     - RTL: lane masks kept by the banks, store data registers placed
+       freely, one ``l2_out`` register (top-place-5b)
+     - -575 ps
+     - 23,912
+   * - 15
+     - RTL: return registers for each side of the strip, ``l2_out`` test
+       gate of its own; repair taken back (top-place-6a)
+     - -1,090 ps
+     - 25,301
+   * - 16
+     - RTL: round clearing the word from registers (top-place-6b)
+     - -209 ps
+     - 25,236
+   * - 17
+     - RTL: word fields on the pair gate, one replay bit (top-place-6c)
+     - -279 ps
+     - 26,661
 
 In run 1 the stock port buffers put a buffer on every ALU net. Under the
 slices there are no rows, so each one landed in the strip or a channel, and

@@ -439,7 +439,7 @@ Lanes that hit one row of a bank share one access. Lanes on different rows of
 one bank are served in lane order, one row a cycle. A store is a
 read-modify-write of the 64-bit word, because the macro has no write mask, and
 holds its bank for two cycles. While the SRAM reads the word, the store's lane
-data is selected into a store data register beside the bank, and in the next
+data is selected into a store data register for the bank, and in the next
 cycle it is merged into the word and written back. Where two lanes of one
 store write one dword, the highest lane wins. Which lanes are kept is worked
 out in the cycle after the word reaches the second register, which is no
@@ -449,8 +449,11 @@ order, so a load sees every older store.
 A load completes for all 16 lanes before its data returns. The return
 crossbar sits on the SRAM outputs and loads a 32-bit return register for each
 lane in the cycle after the lane's access, so lanes served in earlier rounds
-simply wait there. The return registers load the slices' write registers
-directly, and each slice writes one full bank row. A word moves to the second
+simply wait there. Each lane has two return registers, one for banks 0 to 7
+and one for banks 8 to 15, so that the crossbar gathers from only eight banks
+in the SRAM cycle, and a flag beside them tells which one holds the lane's
+dword. The return registers load the slices' write registers directly, and
+each slice writes one full bank row. A word moves to the second
 request register only in the cycle after the last round of the word before
 it, or for a store in the cycle after that, and is granted in the next. So a
 load is never granted in the cycle right after another load's last round,
@@ -499,9 +502,9 @@ for the group memory, and one beside each slice's ``alu_op_valid`` gate. In the 
 domain, 18 such registers beside the second L2 stage clear it and gate
 ``l2_out``, each for 32 bits of the bus.
 
-``test_mode`` bypasses the synchronizers. The fabric stages and ``l2_out``
-then follow the pin at once, and the core domain's reset registers load the
-pin and follow it one edge later.
+``test_mode`` bypasses the synchronizers. The first L2 stage and ``l2_out``
+then follow the pin at once, and the reset registers of the core domain and
+of the second L2 stage load the pin and follow it one edge later.
 
 A reset takes effect at the second edge of its clock after the pin falls, and
 ends at the second edge after it rises. From the edge at which it takes effect

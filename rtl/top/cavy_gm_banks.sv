@@ -16,7 +16,7 @@ module cavy_gm_banks
   input  logic round_store,
   input  logic [LANES-1:0][GM_ADDR_BITS-1:0] lane_address,
   input  logic [LANES-1:0][DWORD-1:0] lane_data,
-  input  logic [LANES-1:0] lane_keep,
+  input  logic [LANES-1:0][1:0] lane_keep,
 
   // bank read data, one cycle after the access
   output logic [GM_BANKS-1:0][2*DWORD-1:0] bank_data
@@ -26,7 +26,6 @@ module cavy_gm_banks
   logic [GM_BANKS-1:0] bank_granted;
   logic [GM_BANKS-1:0] store_granted;
   logic [GM_BANKS-1:0][ROW_BITS-1:0] row_select;
-  logic [LANES-1:0][1:0] lane_half;
   logic [GM_BANKS-1:0][1:0][LANES-1:0] take;
   logic [GM_BANKS-1:0][1:0] store_half;
   logic [GM_BANKS-1:0][1:0][DWORD-1:0] store_data;
@@ -55,17 +54,14 @@ module cavy_gm_banks
   end
 
   // Store data crossbar. Of the lanes that write one dword, only the highest
-  // is kept.
+  // is kept, and it is granted in the same round as the others.
   always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      lane_half[lane] = {lane_address[lane][4], !lane_address[lane][4]};
-    end
     for (int bank = 0; bank < GM_BANKS; bank++) begin
       for (int half = 0; half < 2; half++) begin
         store_data[bank][half] = '0;
         for (int lane = 0; lane < LANES; lane++) begin
-          take[bank][half][lane] = grant[bank][lane] && lane_half[lane][half];
-          store_data[bank][half] |= lane_data[lane] & {DWORD{take[bank][half][lane] && lane_keep[lane]}};
+          take[bank][half][lane] = grant[bank][lane] && lane_keep[lane][half];
+          store_data[bank][half] |= lane_data[lane] & {DWORD{take[bank][half][lane]}};
         end
         store_half[bank][half] = |take[bank][half];
       end
@@ -80,8 +76,10 @@ module cavy_gm_banks
     end
   end
 
-  // store data registers, one gate per bank
-  for (genvar bank = 0; bank < GM_BANKS; bank++) begin : g_bank
+  // Store data registers, one gate per bank. They are left to the placer,
+  // which puts them between the second register and the bank, since the
+  // merge cycle after them has time to spare.
+  for (genvar bank = 0; bank < GM_BANKS; bank++) begin : g_merge
     logic merge_clock;
     logic [ROW_BITS-1:0] row;
     logic [1:0] half;

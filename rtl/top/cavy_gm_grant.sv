@@ -5,7 +5,9 @@
 // pending lane together with every pending lane on that row, so rows of one
 // bank are served in lane order, one a cycle. The round is registered here
 // as a lane mask, and each bank decodes its own lanes from it. No round is
-// made while a finished load row waits for the sequencer.
+// made while a finished load row waits for the sequencer. Whether a word can
+// move to the second register is registered a cycle ahead, in a copy for
+// each part of the strip that acts on it.
 module cavy_gm_grant
   import cavy_pkg::*;
 #(
@@ -30,11 +32,12 @@ module cavy_gm_grant
   input  logic [LANES-1:0][GM_ADDR_BITS-1:0] first_address,
   output logic load_second,
   input  logic [LANES-1:0] second_half,
-  output logic [LANES-1:0] lane_keep,
+  output logic [LANES-1:0][1:0] lane_keep,
 
   // return side
   input  logic hold_next,
   input  logic [LANES-1:0] replay,
+  input  logic replaying,
 
   // round granted at the last edge
   output logic round_valid,
@@ -53,13 +56,20 @@ module cavy_gm_grant
   logic second_store;
   logic second_window;
   logic [TARGET_BITS-1:0] second_target;
-  logic second_busy;
   logic hold;
+  logic hold_pairs;
+  logic hold_second;
+  logic ready;
+  logic ready_pairs;
+  logic ready_second;
   logic [LANES-1:0] pending;
   logic [LANES-1:0] write_wait;
 
   logic transfer;
-  logic store_tail;
+  logic transfer_pairs;
+  logic ready_next;
+  logic first_valid_next;
+  logic first_malformed_next;
   logic pair_clock;
   logic [LANES-1:0] first_lanes;
   logic [LANES-1:0][LANES-1:0] first_same_bank;
@@ -77,19 +87,27 @@ module cavy_gm_grant
   logic [LANES-1:0] pending_next;
   logic [LANES-1:0] second_lanes;
   logic [LANES-1:0] keep;
-
-  // The word of a store's last round stays for the cycle in which its data
-  // is merged.
-  assign store_tail = round_valid && round_store;
+  logic conflict;
+  logic clears;
+  logic granting;
 
   // The second register is empty in the transfer cycle, so no round is made
   // in it. This also keeps a load's round off the cycle after another load's
-  // last round, whose row is then still offered.
-  assign transfer = !second_busy && first_valid && !first_malformed && !hold && !store_tail;
+  // last round, whose row is then still offered. The word of a store's last
+  // round stays for the cycle in which its data is merged. All but the hold
+  // of the return side is known a cycle ahead, and each copy of the
+  // registered part meets a copy of the hold beside the logic it enables.
+  assign first_valid_next = load_first || (first_valid && !(transfer || malformed_done));
+  assign first_malformed_next = load_first ? issue_malformed && !window_start : first_malformed;
+  assign ready_next = first_valid_next && !first_malformed_next && !transfer && clears && !replaying
+                   && !(second_store && granting);
+
+  assign transfer = ready && !hold;
+  assign transfer_pairs = ready_pairs && !hold_pairs;
+  assign load_second = ready_second && !hold_second;
   assign first_lanes = first_window ? LANES'(1) : '1;
 
   assign load_first = issue_valid || window_start;
-  assign load_second = transfer;
   assign malformed_done = first_valid && first_malformed;
 
   // lane pairs of the first register, indexed [upper][lower]
@@ -104,15 +122,18 @@ module cavy_gm_grant
     end
   end
 
-  // comparisons move with the word
+  // word fields and comparisons move together
   cavy_clock_gate u_pair_gate (
     .clk       (clk),
-    .enable    (transfer),
+    .enable    (transfer_pairs),
     .scan_en   (scan_en),
     .gated_clk (pair_clock)
   );
 
   always_ff @(posedge pair_clock) begin
+    second_store <= first_store;
+    second_window <= first_window;
+    second_target <= first_target;
     for (int upper = 1; upper < LANES; upper++) begin
       for (int lower = 0; lower < upper; lower++) begin
         second_same_bank[upper][lower] <= first_same_bank[upper][lower];
@@ -122,9 +143,9 @@ module cavy_gm_grant
   end
 
   // The highest lane wins a dword of a store. This is worked out in the cycle
-  // after the word moves to the second register and registered, so it is
-  // ready for the store data select, which is no earlier than the cycle
-  // after the first round.
+  // after the word moves to the second register and registered with the half
+  // that the lane writes, so it is ready for the store data select, which is
+  // no earlier than the cycle after the first round.
   assign second_lanes = second_window ? LANES'(1) : '1;
 
   always_comb begin
@@ -139,7 +160,9 @@ module cavy_gm_grant
   end
 
   always_ff @(posedge clk) begin
-    lane_keep <= keep;
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_keep[lane] <= {keep[lane] && second_half[lane], keep[lane] && !second_half[lane]};
+    end
   end
 
   // Lanes left on a bank that a store round read wait one round, because
@@ -190,29 +213,52 @@ module cavy_gm_grant
   assign remaining = pending & ~granted;
   assign pending_next = remaining | replay | (first_lanes & {LANES{transfer}});
 
-  // word and round state, with a copy of the return side's hold
+  // Whether the round serves every pending lane, and whether it serves any,
+  // straight from the registers rather than through the lane priority above.
+  // The round clears the word when no pending lane waits for a store write
+  // and no two pending lanes hit different rows of one bank.
+  always_comb begin
+    conflict = 1'b0;
+    for (int upper = 1; upper < LANES; upper++) begin
+      for (int lower = 0; lower < upper; lower++) begin
+        if (pending[upper] && pending[lower] && second_same_bank[upper][lower] && !second_same_row[upper][lower]) begin
+          conflict = 1'b1;
+        end
+      end
+    end
+  end
+
+  assign clears = pending == '0 || (!hold && (pending & write_wait) == '0 && !conflict);
+  assign granting = !hold && available != '0;
+
+  // word and round state, with copies of the return side's hold
   always_ff @(posedge clk) begin
     if (reset) begin
       hold <= 1'b0;
+      ready <= 1'b0;
       first_valid <= 1'b0;
       pending <= '0;
-      second_busy <= 1'b0;
       write_wait <= '0;
       round_valid <= 1'b0;
       round_lanes <= '0;
     end else begin
       hold <= hold_next;
-      if (load_first) begin
-        first_valid <= 1'b1;
-      end else if (transfer || malformed_done) begin
-        first_valid <= 1'b0;
-      end
+      ready <= ready_next;
+      first_valid <= first_valid_next;
       pending <= pending_next;
-      second_busy <= |pending_next;
       write_wait <= write_wait_next;
-      round_valid <= |granted;
+      round_valid <= granting;
       round_lanes <= granted;
     end
+  end
+
+  // The copies for the clock gates are not reset, since they only open the
+  // clocks of data registers, and the reset net spans the strip.
+  always_ff @(posedge clk) begin
+    hold_pairs <= hold_next;
+    hold_second <= hold_next;
+    ready_pairs <= ready_next;
+    ready_second <= ready_next;
   end
 
   // word fields
@@ -220,17 +266,12 @@ module cavy_gm_grant
     if (load_first) begin
       first_store <= window_start ? window_write : issue_store;
       first_window <= window_start;
-      first_malformed <= issue_malformed && !window_start;
       first_target <= issue_target;
     end
-    if (transfer) begin
-      second_store <= first_store;
-      second_window <= first_window;
-      second_target <= first_target;
-    end
+    first_malformed <= first_malformed_next;
     round_store <= second_store;
     round_window <= second_window;
-    round_last <= remaining == '0;
+    round_last <= clears;
     round_target <= second_target;
   end
 

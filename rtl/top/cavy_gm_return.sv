@@ -1,10 +1,12 @@
 // Group memory return. The return crossbar gives each lane of a round its
 // dword from the bank read data, and the lane's return register keeps it
-// until the whole row of the load has arrived. The row is then offered to the
-// sequencer from these registers. While a refused row waits there, load
-// lanes that arrive are dropped and handed back to the grants to be read
-// again. The hold flag has a copy for the grants and one for the sequencer,
-// since each of them spans a different part of the die.
+// until the whole row of the load has arrived. Each lane has one return
+// register for the western eight banks and one for the eastern eight, so the
+// crossbar gathers from only eight banks in the SRAM cycle. The row is then
+// offered to the sequencer from these registers. While a refused row waits
+// there, load lanes that arrive are dropped and handed back to the grants to
+// be read again. The hold flag has a copy for the grants and one for the
+// sequencer, since each of them spans a different part of the die.
 module cavy_gm_return
   import cavy_pkg::*;
 #(
@@ -30,6 +32,7 @@ module cavy_gm_return
   // back to the grants
   output logic hold_next,
   output logic [LANES-1:0] replay,
+  output logic replaying,
 
   // finished words
   output logic store_done,
@@ -52,6 +55,7 @@ module cavy_gm_return
   logic [TARGET_BITS-1:0] read_target;
   logic [LANES-1:0][4:0] read_select;
   logic [LANES-1:0][2*GM_BANKS-1:0] take;
+  logic [LANES-1:0] read_east;
 
   logic hold;
   logic read_load;
@@ -59,7 +63,7 @@ module cavy_gm_return
   logic window_read;
   logic [LANES-1:0] arriving;
   logic [LANES-1:0] collected;
-  logic [LANES-1:0][DWORD-1:0] lane_dword;
+  logic [LANES-1:0][1:0][DWORD-1:0] lane_dword;
 
   // round beside the bank read
   always_ff @(posedge clk) begin
@@ -81,14 +85,15 @@ module cavy_gm_return
   end
 
   // Return crossbar, as an AND for each lane at every dword and an OR along
-  // the strip. The SRAM outputs are weak, so each drives only gates that
-  // can stand beside it.
+  // each side of the strip. The SRAM outputs are weak, so each drives only
+  // gates that can stand beside it.
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       lane_dword[lane] = '0;
+      read_east[lane] = read_select[lane][4];
       for (int dword = 0; dword < 2 * GM_BANKS; dword++) begin
         take[lane][dword] = read_select[lane] == 5'(dword);
-        lane_dword[lane] |= bank_dwords[dword] & {DWORD{take[lane][dword]}};
+        lane_dword[lane][dword / GM_BANKS] |= bank_dwords[dword] & {DWORD{take[lane][dword]}};
       end
     end
   end
@@ -96,6 +101,7 @@ module cavy_gm_return
   assign read_load = read_valid && !read_store && !read_window;
   assign arriving = read_lanes & {LANES{(read_load && !hold) || (read_window && !read_store)}};
   assign replay = read_lanes & {LANES{read_load && hold}};
+  assign replaying = read_load && hold;
   assign complete = read_load && !hold && (collected | read_lanes) == '1;
 
   assign store_done = read_valid && read_store && !read_window && read_last;
@@ -136,23 +142,33 @@ module cavy_gm_return
     end
   end
 
-  // return registers, one gate per lane
+  // Return registers, one gate for each lane and side of the strip. A flag
+  // beside the row data tells which side holds the lane's dword.
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-    logic lane_clock;
-    logic [DWORD-1:0] data;
+    logic east;
+    logic [1:0] side_clock;
+    logic [1:0][DWORD-1:0] data;
 
-    cavy_clock_gate u_return_gate (
-      .clk       (clk),
-      .enable    (arriving[lane]),
-      .scan_en   (scan_en),
-      .gated_clk (lane_clock)
-    );
+    for (genvar side = 0; side < 2; side++) begin : g_side
+      cavy_clock_gate u_return_gate (
+        .clk       (clk),
+        .enable    (arriving[lane] && (read_east[lane] == 1'(side))),
+        .scan_en   (scan_en),
+        .gated_clk (side_clock[side])
+      );
 
-    always_ff @(posedge lane_clock) begin
-      data <= lane_dword[lane];
+      always_ff @(posedge side_clock[side]) begin
+        data[side] <= lane_dword[lane][side];
+      end
     end
 
-    assign row_data[DWORD*lane +: DWORD] = data;
+    always_ff @(posedge clk) begin
+      if (arriving[lane]) begin
+        east <= read_east[lane];
+      end
+    end
+
+    assign row_data[DWORD*lane +: DWORD] = east ? data[1] : data[0];
   end
 
   // window completion

@@ -57,6 +57,7 @@ module cavy_group_memory
   logic load_done;
   logic hold_next;
   logic [LANES-1:0] replay;
+  logic replaying;
   logic [LANES-1:0][GM_ADDR_BITS-1:0] request_address;
   logic [LANES-1:0][DWORD-1:0] request_data;
   logic [LANES-1:0][GM_ADDR_BITS-1:0] first_address;
@@ -66,7 +67,7 @@ module cavy_group_memory
   logic [LANES-1:0][DWORD-1:0] second_data;
   logic [LANES-1:0][4:0] lane_select;
   logic [LANES-1:0] second_half;
-  logic [LANES-1:0] lane_keep;
+  logic [LANES-1:0][1:0] lane_keep;
   logic [GM_BANKS-1:0][2*DWORD-1:0] bank_data;
   logic round_valid;
   logic round_store;
@@ -173,6 +174,7 @@ module cavy_group_memory
     .lane_keep       (lane_keep),
     .hold_next       (hold_next),
     .replay          (replay),
+    .replaying       (replaying),
     .round_valid     (round_valid),
     .round_store     (round_store),
     .round_window    (round_window),
@@ -217,6 +219,7 @@ module cavy_group_memory
     .bank_dwords  (bank_data),
     .hold_next    (hold_next),
     .replay       (replay),
+    .replaying    (replaying),
     .store_done   (store_done),
     .load_done    (load_done),
     .window_done  (window_done),

@@ -73,7 +73,7 @@ module cavy_rf
   logic [SLICES-1:0] op_valid_clear_q;
   logic [SLICES-1:0] slice_op_valid;
   logic [L2_GROUPS-1:0] reset_fabric_east_q;
-  logic [L2_GROUPS-1:0] reset_fabric_east;
+  logic fabric_test_clear;
   logic [L2_BITS-1:0] l2_out_clear;
 
   logic [CMD_WIDTH-1:0] cmd_word;
@@ -399,28 +399,31 @@ module cavy_rf
   // Stage 2 and the output gates lie far east of the fabric reset
   // synchronizer, so each group of 32 bits takes a copy of its output from
   // beside them. The copies load the synchronizer's first stage, so they
-  // change on the same edges, and test_mode bypasses them the same way.
+  // change on the same edges. In test mode they load the pin and follow it
+  // one edge later, and the pin clears l2_out at once by a net of its own.
+  // This keeps the test bypass off the net from each copy to its gates,
+  // since a bypass gate there was placed beside the test pins.
   always_ff @(posedge clk_fabric) begin
-    reset_fabric_east_q <= {L2_GROUPS{reset_fabric_next}};
+    reset_fabric_east_q <= {L2_GROUPS{test_mode ? !rst_fabric_n : reset_fabric_next}};
   end
-
-  assign reset_fabric_east = test_mode ? {L2_GROUPS{!rst_fabric_n}} : reset_fabric_east_q;
 
   cavy_l2_stage #(
     .GROUPS (L2_GROUPS)
   ) u_l2_stage2 (
     .clk      (clk_fabric),
-    .reset    (reset_fabric_east),
+    .reset    (reset_fabric_east_q),
     .data_in  (l2_middle),
     .data_out (l2_last)
   );
 
+  assign fabric_test_clear = test_mode && !rst_fabric_n;
+
   always_comb begin
     for (int group = 0; group < L2_GROUPS; group++) begin
-      l2_out_clear[L2_GROUP_BITS*group +: L2_GROUP_BITS] = {L2_GROUP_BITS{reset_fabric_east[group]}};
+      l2_out_clear[L2_GROUP_BITS*group +: L2_GROUP_BITS] = {L2_GROUP_BITS{reset_fabric_east_q[group]}};
     end
   end
 
-  assign l2_out = l2_last & ~l2_out_clear;
+  assign l2_out = l2_last & ~l2_out_clear & ~{L2_BITS{fabric_test_clear}};
 
 endmodule

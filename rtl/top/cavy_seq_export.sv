@@ -109,12 +109,13 @@ module cavy_seq_export
 
   // The copies hold the lowest remaining component, as current does. They
   // load only when remaining changes, through a clock gate, so the export
-  // handshake reaches a single gate rather than every copy.
-  assign component_after = reset ? '0 : capture ? pipe_mask[PIPE-1] : remaining & ~current;
+  // handshake reaches a single gate rather than every copy. They are not
+  // reset, because a capture always loads them before the next beat.
+  assign component_after = capture ? pipe_mask[PIPE-1] : remaining & ~current;
 
   cavy_clock_gate u_component_gate (
     .clk       (clk),
-    .enable    (reset || capture || advance),
+    .enable    (capture || advance),
     .scan_en   (scan_en),
     .gated_clk (component_clk)
   );
