@@ -153,3 +153,69 @@ router's. Area is standard-cell area without taps and fill.
      - 600,274
      - not run
      - 14,530
+   * - top-place-4
+     - 2026-12-21
+     - e94f9d4
+     - top
+     - placement
+     - -376.3
+     - -291,225
+     - +21.7 (ideal clocks)
+     - not run
+     - not run
+     - 14,833
+   * - top-place-5a
+     - 2026-12-21
+     - e94f9d4 with bank output registers and a bypass (dropped)
+     - top
+     - placement
+     - -578.5
+     - -515,906
+     - +21.7 (ideal clocks)
+     - not run
+     - not run
+     - 14,845
+   * - top-place-5b
+     - 2026-12-21
+     - as 5a with lane masks kept at the banks (dropped)
+     - top
+     - placement
+     - -574.7
+     - -364,227
+     - +15.4 (ideal clocks)
+     - not run
+     - not run
+     - 14,843
+   * - top-place-6a
+     - 2026-12-21
+     - e94f9d4 with split return registers (repair taken back)
+     - top
+     - placement
+     - -1,089.8
+     - -1,392,920
+     - +21.7 (ideal clocks)
+     - not run
+     - not run
+     - 13,390
+   * - top-place-6b
+     - 2026-12-21
+     - as 6a with the round-clear logic from registers
+     - top
+     - placement
+     - -209.0
+     - -105,526
+     - +16.7 (ideal clocks)
+     - not run
+     - not run
+     - 14,834
+   * - top-place-6c
+     - 2026-12-21
+     - RTL of f9e97b8
+     - top
+     - placement
+     - -278.6
+     - -148,552
+     - +17.6 (ideal clocks)
+     - not run
+     - not run
+     - 14,886
