@@ -71,6 +71,6 @@ ci-equiv-top:
 	@$(call pending_ok,equiv_top,$(MAKE) --no-print-directory equiv-top)
 
 # what CI runs on every landing
-ci: SIGNOFF_CHECKS = lock,design,bench,mutants
+ci: SIGNOFF_CHECKS = lock,design,bench,mutants,coverage
 ci: kit signoff-function flow check-placed-timing signoff-early check-floorplan test-check-floorplan \
   test-ir-sum equiv-slice ci-equiv-top

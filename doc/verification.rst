@@ -57,6 +57,13 @@ bench cannot see which of those writes landed. An unknown operand or beat is
 not compared. The stimulus prefers known sources, so almost every slot is
 checked.
 
+A register component also keeps the values it may hold since the last quiet
+point: its value then and every value written since. After a core reset it
+must hold one of them, so an export of it is checked against that list
+until it is written again. Every row write covers all 16 lanes, so the
+component is either old or one written value. A component with an unknown
+value among them, a temporary and a dword are not checked this way.
+
 The scoreboard matches each bundle on ``alu_operand`` against the oldest
 undelivered bundle of every wavefront and takes the one that matches, because
 the order between wavefronts is free. Texture data names its wavefront,
@@ -69,7 +76,11 @@ cycle in which ``alu_op_valid`` is high. Result component k of a lane is
 ``((a + rotl(b, 5)) ^ rotl(c, 13)) + 0x9E3779B9 (k + 1)`` of slots 3k, 3k+1
 and 3k+2, so the model can predict every value that lands. Outside valid
 cycles the lanes, the dispatcher and the texture unit drive random data on
-their buses.
+their buses. The lanes drop the results in flight at the edge at which a
+core reset takes effect. Where a test asks for it, they drop them one edge
+earlier, at the first edge that sees the pin low, as lanes whose own reset
+acts first would. The slices must then leave the rows of those results
+unwritten.
 
 The other agents work as follows. The texture unit offers the beats of each
 accepted fetch in acceptance order, one per mask bit from x to w, with random
@@ -91,7 +102,8 @@ Checks made in every run:
   after the first fabric reset.
 - While a reset is in effect (from the second edge after its pin falls to
   the second edge after it rises) the domain's ready and valid outputs are
-  low and ``l2_out`` is zero.
+  low and ``l2_out`` is zero. With ``test_mode`` high the check starts one
+  edge after the pin is first seen low and ends when it is seen high.
 - A word offered in the first cycle after a core reset is accepted.
 - ``alu_op_valid`` bits agree, and ``exp_valid`` and ``exp_data`` hold until
   the transfer.
@@ -134,13 +146,15 @@ from ``+period_ns`` (0.7407 ns by default), ``clk_fabric`` runs at 1 ns and
      - Issue order and the scoreboard, Bank reads, Export, Write merge,
        Result bypass, Throughput
    * - ``buffer``
-     - result bypass windows, rows from three sources on one bank, the beat
+     - result bypass windows with every slot taking every component from
+       both bypass registers, rows from three sources on one bank, the beat
        wait bound, a beat and a load row held by the drain limit in a
        stream of bank reads, two writes of one component in program order
      - Result bypass, Write merge
    * - ``gm``
      - lane rules, bank conflicts, load after store, the window, load
-       latency with and without conflicts
+       latency with and without conflicts, and of loads whose upper lanes
+       share one row behind each possible leading lane
      - Group memory, Requests that meet on one address or resource
    * - ``texture``
      - wrong tags, more fetches than ``FETCH_DEPTH``, a tag error landing
@@ -148,15 +162,19 @@ from ``+period_ns`` (0.7407 ns by default), ``clk_fabric`` runs at 1 ns and
        (the write acts once), texture-heavy traffic
      - Texture returns, Errors
    * - ``regs``
-     - register map, RW1C status, read-only and unused addresses, the
-       window, malformed words
+     - register map, RW1C status (a zero written to a set bit keeps it),
+       read-only and unused addresses, the window, malformed words
      - Register port, Errors, Clause words
    * - ``reset_core``
      - core resets in mid-traffic with transfers on the reset edge, traffic
        at once after the reset, a core reset in each phase of a register
        access, a request raised during a core reset, requests raised one
        and two ``clk_reg`` edges after a core reset (aborted, then served),
-       temporaries kept, and resets of one core cycle
+       a zero written to ``aborted`` keeps it, temporaries kept, resets of
+       one core cycle, a stream of register writes cut while the ALU lanes
+       drop their results an edge early, core resets with ``test_mode``
+       high, and after every reset in traffic a read-back of each register
+       component that it cut
      - Resets
    * - ``reset_fabric``
      - fabric resets of one to 21 cycles under L2 and core traffic, then
@@ -166,7 +184,8 @@ from ``+period_ns`` (0.7407 ns by default), ``clk_fabric`` runs at 1 ns and
      - register port resets in mid-access, an access in the first cycle
        after each, the ``aborted`` bit kept across core resets, a window
        write cut by a port reset while it waits behind slow stores (it lands
-       on its own dword, the next access reads its own)
+       on its own dword, the next access reads its own), then port resets
+       with ``test_mode`` high, in an access and with ``aborted`` set
      - Resets, Register port
 
 The four-state bench ``cavy_xcheck_tb`` holds every input at a known value,
@@ -286,9 +305,150 @@ Directed cases
        bundles that each read a new register of that bank, twice each so
        that both buffer rows wait, for each bank
      - ``buffer_drain_hold``
+   * - a writer of all four components, then a reader after 0 to 9 other
+       bundles, with the reader's components turned by 0 to 3 so that every
+       slot reads every component from the result and delayed result
+       registers, for registers and for temporaries
+     - ``buffer_bypass_windows``
+   * - for each lane n from 0 to 14, a store and then a load whose lanes n
+       to 15 fall on one row of bank 0 (both halves) and whose lower lanes
+       each have a bank of their own. The load must take no longer than an
+       unloaded one
+     - ``gm_shared_row_leaders``
+   * - 120 random words of six wavefronts cut by a core reset of one to
+       nine cycles, then an export of every register component written since
+       the last quiet point, which must hold its old value or one written
+       since
+     - ``reset_core_mid_traffic``, ``read_back_cut_registers``
+   * - a stream of bundles from two wavefronts, each writing all four
+       components of a register, cut by a core reset a few edges after its
+       last word, with ALU lanes that drop their results an edge early. The
+       rows of the dropped results must stay unwritten
+     - ``reset_core_cuts_result_rows``
+   * - core resets of one to seven cycles with ``test_mode`` high: ports low
+       from the edge after the pin is seen low, ``scratch`` cleared, no abort
+       without an access, then a reset in ``func`` and a fetch, a bundle and
+       an export
+     - ``reset_core_test_mode``
+   * - a register port reset with ``test_mode`` high clears ``aborted``,
+       keeps ``scratch``, and cuts an access at three points. The next access
+       is raised in the cycle after the pin rises
+     - ``reset_reg_test_mode``
 
-Mutants judged unobservable
----------------------------
+Coverage
+--------
+
+Line and branch coverage is measured by the sign-off command's ``coverage``
+check, which needs only the sources. It builds the RTL and the bench with
+Verilator's line and branch coverage, runs the eleven runs and merges them.
+Both arms of every ``if`` and ``?:`` and every case item count as branches,
+and the instances of a module count as one. The slice is measured where it
+stands under the top, in the same runs. The bar is 90% of lines and of
+branches at each level. What was not reached is listed in
+``coverage/uncovered.txt`` in the output folder::
+
+    signoff run signoff/cavy_rf.toml --only coverage --out build/coverage_runs/cavy_rf
+    signoff run signoff/cavy_slice.toml --only coverage --out build/coverage_runs/cavy_slice
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Lines
+     - Branches
+     - Run
+   * - top, first measurement
+     - 1,071 of 1,071 (100%)
+     - 431 of 432 (99.8%)
+     - ``--only coverage`` on 1642757
+   * - top, bench of 4905549 (with the exclusion)
+     - 1,093 of 1,093 (100%)
+     - 442 of 442 (100%)
+     - ``--only coverage,mutants`` on 4905549
+   * - top, bench as now
+     - 1,093 of 1,093 (100%)
+     - 442 of 442 (100%)
+     - ``--only lock,design,bench,mutants,coverage`` on 4905549 with the
+       bench changes
+   * - slice, bench of 4905549
+     - 99 of 102 (97.1%)
+     - 18 of 19 (94.7%)
+     - ``--only coverage,mutants`` on 4905549
+   * - slice, bench and exclusion as now
+     - 96 of 96 (100%)
+     - 17 of 17 (100%)
+     - ``--only lock,design,bench,mutants,coverage`` on 4905549 with the
+       bench changes
+
+The bench was above the bar when first measured, and the points it missed
+cannot be reached from any input. They are excluded in the levels'
+sign-off configurations:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Point
+     - Reason
+   * - top
+     - zero arm of ``read_pointer < RING`` in ``cavy_seq_queue``
+       (``ring_read_wait``)
+     - the ring has ``QUEUE_DEPTH`` - 1 (3) entries and both pointers wrap
+       from 2 to 0, so the pointer never holds 3
+   * - slice
+     - reset arm of ``cavy_sync2``
+     - the slice has no synchronizer. The bench reaches the module only in
+       the top's register port, where every instance ties its reset to 0 so
+       that it runs through a reset. The top's own measurement drops the arm
+       as constant.
+
+The slice counts so few lines and branches because most of it is data path
+in continuous assignments and AND-OR selects, which these measures do not
+see. Note also that ``designs/cavy_slice.json`` lists the two synchronizer
+modules although the slice instantiates neither.
+
+Mutants
+-------
+
+Sign-off draws 30 mutants over all modules and 20 more in control logic at
+each level, and needs 26 and 14 of them caught.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Bench
+     - All modules
+     - Control logic
+   * - top
+     - of 4905549
+     - 26 of 30
+     - 18 of 20
+   * - top
+     - now
+     - 29 of 30
+     - 18 of 20
+   * - slice
+     - of 4905549
+     - 29 of 30
+     - 19 of 20
+   * - slice
+     - now
+     - 30 of 30
+     - 20 of 20
+
+The runs are those of the coverage table. Five survivors of the bench of
+4905549 led to new cases. Two of them, one at each level, were slots that
+take one component from the delayed result register, so
+``buffer_bypass_windows`` now turns the reader's components. One was a lane
+that shares a group memory row with a leading lane other than lane 0
+(``gm_shared_row_leaders``). One was the core reset select for
+``test_mode``, which no run had used (``reset_core_test_mode``). The last
+wrote a result row while the result register held no valid result, which
+``reset_core_cuts_result_rows`` and the read-back of cut registers now
+catch.
+
+The survivors that remain are judged unobservable at the ports:
 
 .. list-table::
    :header-rows: 1
@@ -303,6 +463,39 @@ Mutants judged unobservable
    * - bit 3 of ``entry_age + 1`` stuck at 1 (``cavy_seq_write_merge``)
      - the age runs 0, 9 .. 15, 8 instead of 0 .. 8: eight steps either
        way, and the age is only compared with ``DRAIN_LIMIT``
+   * - reset value of ``load_stage_a`` inverted (``cavy_slice_lane``)
+     - the operand register then loads while ``alu_op_valid`` is low, and
+       every delivered bundle loads every slot again before it is shown
+
+Weaknesses
+----------
+
+- Full line and branch coverage does not mean the behaviour is checked.
+  The bench of 4905549 reached every reachable point, and five mutants
+  still passed every run.
+- An arm counts as covered when it is taken, whether or not anything
+  observes it. The ``test_mode`` arm of the core reset select was taken in
+  the fabric run, where ``test_mode`` is high with the core pin high, so it
+  counted as covered although no core reset had been made in test mode.
+- The instances of a module count as one. Each of the 192 operand slots
+  shares the lines of one module, so a source that one slot never takes
+  does not show.
+- Verilator's expression coverage was tried as a probe. On this RTL, whose
+  selects are loops over lanes, slots and components, it reported points
+  that contradict passing checks (the temporary write enable never true,
+  although temporaries are written and read back), so it was not used to
+  find gaps.
+- The slice is tested only in place. Commands that the top never forms are
+  not reached, and the slice's own port rules are checked only as far as
+  the top exercises them.
+- At a core reset, temporaries and dwords written by words in flight
+  become unknown and are not checked again until rewritten. Only register
+  components get the check against their possible values.
+- ``test_mode`` resets are made only on a quiet block, because traffic with
+  ``test_mode`` high belongs to neither mode. The top's own reset then
+  idles the command word, so a slice left out of such a reset would not
+  show. The ALU lanes never return a result late after a core reset.
+- The 32-bit counters never wrap within a run.
 
 Known failures
 --------------

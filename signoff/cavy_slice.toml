@@ -110,3 +110,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by location after placement"
+
+# coverage exclusions
+[[coverage.exclude]]
+module = "cavy_sync2"
+text = ["if (reset) begin"]
+reason = "the slice holds no synchronizer; the bench reaches this module only in the top's register port, where every instance ties reset to 0 so that it keeps running through a reset, and the top's own coverage drops the arm as constant"

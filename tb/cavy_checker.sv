@@ -102,8 +102,11 @@ package cavy_checker_pkg;
     endfunction
 
     function bit beat_matches(exp_expect ee, int index, logic [LANES*DWORD-1:0] data);
-      if (!ee.beat_known[index]) return 1;
-      return data === ee.beat[index];
+      if (ee.beat_known[index]) return data === ee.beat[index];
+      if (ee.beat_choice[index].size() == 0) return 1;
+      for (int i = 0; i < ee.beat_choice[index].size(); i++)
+        if (data === ee.beat_choice[index][i]) return 1;
+      return 0;
     endfunction
 
     // one export beat; the beats of one word leave together
@@ -116,16 +119,26 @@ package cavy_checker_pkg;
         if (found >= 0) exp_current = exp_queue[found].pop_front();
         if (exp_current == null) begin
           for (int w = 0; w < WAVES; w++)
-            if (exp_queue[w].size() != 0)
-              $display("  wave %0d oldest export (word %0d): beat 0 lane 0 expected %h", w, exp_queue[w][0].serial,
-                       exp_queue[w][0].beat[0][31:0]);
+            if (exp_queue[w].size() != 0) begin
+              if (exp_queue[w][0].beat_known[0])
+                $display("  wave %0d oldest export (word %0d): beat 0 lane 0 expected %h", w, exp_queue[w][0].serial,
+                         exp_queue[w][0].beat[0][31:0]);
+              else
+                $display("  wave %0d oldest export (word %0d): beat 0 one of %0d values left by a core reset", w,
+                         exp_queue[w][0].serial, exp_queue[w][0].beat_choice[0].size());
+            end
           $display("  got lane 0 %h", data[31:0]);
           return "export beat matches no wavefront's oldest export";
         end
         exp_index = 0;
       end else if (!beat_matches(exp_current, exp_index, data)) begin
-        $display("  export word %0d of wave %0d beat %0d lane 0: expected %h, got %h", exp_current.serial,
-                 exp_current.wave, exp_index, exp_current.beat[exp_index][31:0], data[31:0]);
+        if (exp_current.beat_known[exp_index])
+          $display("  export word %0d of wave %0d beat %0d lane 0: expected %h, got %h", exp_current.serial,
+                   exp_current.wave, exp_index, exp_current.beat[exp_index][31:0], data[31:0]);
+        else
+          $display("  export word %0d of wave %0d beat %0d lane 0: got %h, none of the %0d values left by a core reset",
+                   exp_current.serial, exp_current.wave, exp_index, data[31:0],
+                   exp_current.beat_choice[exp_index].size());
         return "export beat data";
       end
       exp_index++;

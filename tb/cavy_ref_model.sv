@@ -181,12 +181,15 @@ package cavy_ref_model_pkg;
     int serial;
     row_t beat [$];
     bit beat_known [$];
+    row_t beat_choice [COMPONENTS][$];
   endclass
 
   class cavy_ref_model;
     row_t regs [WAVES][REGS_PER_WAVE][COMPONENTS];
     bit reg_known [WAVES][REGS_PER_WAVE][COMPONENTS];
     bit reg_dirty [WAVES][REGS_PER_WAVE][COMPONENTS];
+    row_t reg_choice [WAVES][REGS_PER_WAVE][COMPONENTS][$];
+    bit reg_open [WAVES][REGS_PER_WAVE][COMPONENTS];
     row_t temps [CONTEXTS][TEMP_SLOTS][COMPONENTS];
     bit temp_known [CONTEXTS][TEMP_SLOTS][COMPONENTS];
     bit temp_dirty [CONTEXTS][TEMP_SLOTS][COMPONENTS];
@@ -206,6 +209,7 @@ package cavy_ref_model_pkg;
           for (int c = 0; c < COMPONENTS; c++) begin
             reg_known[w][r][c] = 0;
             reg_dirty[w][r][c] = 0;
+            reg_open[w][r][c] = 1;
           end
       for (int x = 0; x < CONTEXTS; x++)
         for (int t = 0; t < TEMP_SLOTS; t++)
@@ -223,11 +227,34 @@ package cavy_ref_model_pkg;
       serial = 0;
     endfunction
 
+    // Since the last quiet point, each register component collects the
+    // values it may hold: its value then and every value written since. A
+    // core reset leaves it one of them. An unknown value among them leaves
+    // the component open, and then it is not checked.
+    function void touch_reg(int w, int r, int c);
+      if (reg_dirty[w][r][c]) return;
+      reg_dirty[w][r][c] = 1;
+      if (reg_known[w][r][c]) begin
+        reg_choice[w][r][c].delete();
+        reg_choice[w][r][c].push_back(regs[w][r][c]);
+        reg_open[w][r][c] = 0;
+      end else if (reg_choice[w][r][c].size() == 0) begin
+        reg_open[w][r][c] = 1;
+      end
+    endfunction
+
     // register component write
     function void write_reg(int w, int r, int c, row_t value, bit known);
+      touch_reg(w, r, c);
       regs[w][r][c] = value;
       reg_known[w][r][c] = known;
-      reg_dirty[w][r][c] = 1;
+      if (known) reg_choice[w][r][c].push_back(value);
+      else reg_open[w][r][c] = 1;
+    endfunction
+
+    // unknown, but one of the values left by a core reset
+    function bit reg_choices_only(int w, int r, int c);
+      return !reg_known[w][r][c] && !reg_open[w][r][c] && reg_choice[w][r][c].size() != 0;
     endfunction
 
     function void write_gm(int a, bit [31:0] value, bit known);
@@ -336,7 +363,7 @@ package cavy_ref_model_pkg;
           write_reg(wave, r, c, '0, 0);
         end else if (fetch.bad_tag[c]) begin
           tex_tag_error = 1;
-          reg_dirty[wave][r][c] = 1;
+          touch_reg(wave, r, c);
         end else begin
           write_reg(wave, r, c, fetch.data[c], 1);
         end
@@ -390,6 +417,7 @@ package cavy_ref_model_pkg;
       ee = new();
       for (int c = 0; c < COMPONENTS; c++) begin
         if (!word[10+c]) continue;
+        if (reg_choices_only(wave, r, c)) ee.beat_choice[ee.beat.size()] = reg_choice[wave][r][c];
         ee.beat.push_back(regs[wave][r][c]);
         ee.beat_known.push_back(reg_known[wave][r][c]);
       end

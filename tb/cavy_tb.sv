@@ -113,6 +113,7 @@ module cavy_tb;
   int dispatch_gap_pct = 0;
   bit disp_taken = 0;
   bit check_first_accept = 1;
+  bit alu_drop_early = 0;
 
   int exp_ready_pct = 100;
   bit exp_hold = 0;
@@ -155,6 +156,13 @@ module cavy_tb;
     quiet = !core_pin[2];
     effect = !core_pin[1] && core_pin[2];
     ending = core_pin[1] && !core_pin[2];
+    // test_mode: the reset acts from the first edge that sees the pin low,
+    // and the ports are low from the next
+    if (test_mode === 1'b1) begin
+      quiet = !core_pin[0] && !core_pin[1];
+      effect = !core_pin[0] && !core_in_reset;
+      ending = core_pin[0] && core_in_reset;
+    end
     disp_taken = 0;
     tex_taken = 0;
 
@@ -227,6 +235,11 @@ module cavy_tb;
         last_progress = cycle;
       end
     end
+
+    // ALU lanes whose own reset acts an edge before the block's drop their
+    // results from the first edge that sees the pin low
+    if (alu_drop_early && !core_pin[0] && core_pin[1])
+      for (int i = 0; i < ALU_LATENCY; i++) alu_pipe_valid[i] = '0;
 
     if (effect) begin
       $display("core reset takes effect at core edge %0d", cycle);
@@ -320,9 +333,20 @@ module cavy_tb;
 
   always @(posedge clk_reg) begin
     bit quiet;
+    bit effect;
+    bit ending;
     reg_cycle++;
     reg_pin = {reg_pin[1:0], rst_reg_n === 1'b1};
     quiet = !reg_pin[2];
+    effect = !reg_pin[1] && reg_pin[2];
+    ending = reg_pin[1] && !reg_pin[2];
+    // test_mode: the reset acts from the first edge that sees the pin low,
+    // and the ports are low from the next
+    if (test_mode === 1'b1) begin
+      quiet = !reg_pin[0] && !reg_pin[1];
+      effect = !reg_pin[0] && !reg_in_reset;
+      ending = reg_pin[0] && reg_in_reset;
+    end
     if (reg_released_once && !quiet && $isunknown(reg_ack)) fail("reg_ack is X");
     if (quiet && reg_released_once && reg_ack !== 1'b0) fail("reg_ack not low in register port reset");
     if (!quiet && reg_ack === 1'b1 && reg_ack_before !== 1'b1 && reg_req_before !== 1'b1)
@@ -330,11 +354,11 @@ module cavy_tb;
                      reg_cycle, reg_reset_end_cycle));
     reg_ack_before = reg_ack;
     reg_req_before = reg_req;
-    if (!reg_pin[1] && reg_pin[2]) begin
+    if (effect) begin
       reg_in_reset = 1;
       $display("register port reset takes effect at clk_reg edge %0d", reg_cycle);
     end
-    if (reg_pin[1] && !reg_pin[2]) begin
+    if (ending) begin
       $display("register port reset ends at clk_reg edge %0d", reg_cycle);
       reg_in_reset = 0;
       reg_released_once = 1;
@@ -1040,14 +1064,19 @@ module cavy_tb;
   task automatic buffer_bypass_windows();
     bit [7:0] src [SLOTS];
     bit [5:0] dst [COMPONENTS];
-    for (int gap = 0; gap <= 9; gap++) begin
+    // Every slot takes every component from each bypass register, so the
+    // reader's components turn by one from pass to pass.
+    for (int pass = 0; pass < 40; pass++) begin
+      int gap, turn;
+      gap = pass % 10;
+      turn = pass / 10;
       stim.all_dst_reg(22, dst);
       stim.send_simple_bundle(2, 0, gap % 8, 1, 2, 3, dst);
       for (int f = 0; f < gap; f++) begin
         stim.no_dst(dst);
         stim.send_simple_bundle(3, rng.below(2), f % 8, 4, 5, 6, dst);
       end
-      for (int j = 0; j < SLOTS; j++) src[j] = src_reg(22, j % 4);
+      for (int j = 0; j < SLOTS; j++) src[j] = src_reg(22, (j + turn) % 4);
       stim.no_dst(dst);
       if (gap % 2) dst[gap % 4] = dst_reg(23);
       stim.send_bundle(2, 1, src, dst);
@@ -1056,14 +1085,17 @@ module cavy_tb;
     wait_quiet();
 
     // temporaries of context 0, wave 0
-    for (int gap = 0; gap <= 9; gap++) begin
+    for (int pass = 0; pass < 40; pass++) begin
+      int gap, turn;
+      gap = pass % 10;
+      turn = pass / 10;
       for (int k = 0; k < COMPONENTS; k++) dst[k] = dst_temp(2);
       stim.send_simple_bundle(0, 0, gap % 8, 1, 2, 3, dst);
       for (int f = 0; f < gap; f++) begin
         stim.no_dst(dst);
         stim.send_simple_bundle(3, 1, f % 8, 4, 5, 6, dst);
       end
-      for (int j = 0; j < SLOTS; j++) src[j] = src_temp(2, j % 4);
+      for (int j = 0; j < SLOTS; j++) src[j] = src_temp(2, (j + turn) % 4);
       stim.all_dst_reg(24, dst);
       stim.send_bundle(0, 0, src, dst);
       wait_dispatched();
@@ -1278,6 +1310,45 @@ module cavy_tb;
       fail($sformatf("latency %0d of a load on 16 rows of one bank outside 23 .. 24", value));
   endtask
 
+  // Loads whose lanes from lane n upward share one row of bank 0, both
+  // halves of it, while each lane below n has a bank of its own. Lane n
+  // leads the row, so every lane above it must join its access and the load
+  // must take no longer than an unloaded one. A store to the same pattern
+  // gives the load known data.
+  task automatic gm_shared_row_leaders();
+    row_t rows [COMPONENTS];
+    bit [31:0] value;
+    int base;
+    $display("gm_shared_row_leaders at core cycle %0d", cycle);
+    base = 6 * 1024;
+    for (int r = 0; r < 4; r++) begin
+      for (int c = 0; c < COMPONENTS; c++)
+        for (int l = 0; l < LANES; l++) begin
+          int a;
+          a = (l < 4 * r + c) ? base + 1 + l : base + 96 + 16 * (l % 2);
+          rows[c][DWORD*l +: DWORD] = {19'(rng.next()), 13'(a)};
+        end
+      stim.send_tex_rows(6, 20 + r, rows);
+    end
+    stim.send_tex(6, 16, 4'hF);
+    wait_quiet();
+
+    for (int leader = 0; leader < LANES - 1; leader++) begin
+      int r, c;
+      r = 20 + leader / 4;
+      c = leader % 4;
+      stim.send_gm(6, 1, r, c, 16, (c + 1 + leader % 3) % 4);
+      wait_quiet();
+      stim.send_gm(6, 0, r, c, 17, c);
+      stim.send_exp(6, 17, 4'(1 << c));
+      wait_quiet();
+      reg_read(REG_GM_LOAD_LATENCY, value);
+      if (value !== gm_load_latency)
+        fail($sformatf("load led by lane %0d on one row of bank 0: latency %0d, unloaded %0d", leader, value,
+                       gm_load_latency));
+    end
+  endtask
+
   task automatic gm_window();
     bit [15:0] address;
     bit [31:0] value;
@@ -1318,6 +1389,7 @@ module cavy_tb;
     gm_load_after_store();
     gm_back_to_back_conflicts();
     gm_latency_with_conflicts();
+    gm_shared_row_leaders();
     gm_window();
     gm_random();
     check_registers("gm");
@@ -1479,6 +1551,9 @@ module cavy_tb;
     stim.send_exp(2, 11, 4'h9);
     wait_quiet();
     reg_expect(REG_STATUS, 32'h2, "bad_clause after a malformed store");
+    reg_write_word(REG_STATUS, 32'h1);
+    reg_write_word(REG_STATUS, 32'hFFFF_FFFC);
+    reg_expect(REG_STATUS, 32'h2, "bad_clause after writing zero to it");
     for (int l = 0; l < LANES; l++) window_check(model.regs[2][28][0][DWORD*l +: GM_ADDR_BITS]);
 
     // a load may use its address component for data
@@ -1621,12 +1696,78 @@ module cavy_tb;
         fail($sformatf("request raised after the abort flag was seen: read %h, port_status %h", value, port_status));
       if (!late && (value !== 0 || !port_status[0]))
         fail($sformatf("request raised before the abort flag was seen: read %h, port_status %h", value, port_status));
+      if (!late) begin
+        reg_write_word(REG_PORT_STATUS, 32'h0);
+        reg_write_word(REG_PORT_STATUS, 32'hFFFF_FFFE);
+        reg_expect(REG_PORT_STATUS, 32'h1, "aborted bit after writing zero to it");
+      end
     end
     reg_write_word(REG_PORT_STATUS, 32'h1);
   endtask
 
+  // Every register component that a core reset cut holds its value from
+  // before or one written since. Exports read them all back.
+  task automatic read_back_cut_registers(int first_wave, int last_wave);
+    int components;
+    components = 0;
+    for (int w = first_wave; w <= last_wave; w++)
+      for (int r = 0; r < REGS_PER_WAVE; r++) begin
+        bit [3:0] mask;
+        for (int c = 0; c < COMPONENTS; c++) mask[c] = model.reg_choices_only(w, r, c);
+        if (mask != 0) stim.send_exp(w, r, mask);
+        components += $countones(mask);
+      end
+    wait_quiet();
+    $display("%0d register components read back after a core reset", components);
+  endtask
+
+  // A stream of bundles that each write all four components of a register
+  // is cut by a core reset a few edges after its last word, with ALU lanes
+  // that drop their results an edge early. Every bank then has a
+  // result row ordered whose result never came, and the slices must leave
+  // it unwritten. The first pass makes the registers known.
+  task automatic reset_core_cuts_result_rows();
+    bit [7:0] src [SLOTS];
+    bit [5:0] dst [COMPONENTS];
+    $display("reset_core_cuts_result_rows at core cycle %0d", cycle);
+
+    // temporaries 0 and 1 of both contexts from fresh texture data
+    for (int w = 0; w < CONTEXTS; w++) begin
+      stim.send_tex(w, 8, 4'hF);
+      stim.send_tex(w, 9, 4'hF);
+    end
+    for (int w = 0; w < CONTEXTS; w++)
+      for (int t = 0; t < 2; t++) begin
+        for (int j = 0; j < SLOTS; j++) src[j] = src_reg(8 + (t + j / 4) % 2, j % 4);
+        for (int k = 0; k < COMPONENTS; k++) dst[k] = dst_temp(t);
+        stim.send_bundle(w, w, src, dst);
+      end
+    wait_quiet();
+
+    for (int round = 0; round <= 4; round++) begin
+      for (int i = 0; i < 36; i++) begin
+        for (int j = 0; j < SLOTS; j++) src[j] = (j == 5) ? src_zero() : src_temp((i + j + round) % 2, j % 4);
+        stim.all_dst_reg(16 + i % 12, dst);
+        stim.send_bundle(i % 2, i % 2, src, dst);
+      end
+      wait_dispatched();
+      if (round == 0) begin
+        wait_quiet();
+        continue;
+      end
+      alu_drop_early = 1;
+      wait_cycles(round - 1);
+      pulse_core_reset(2);
+      wait_core_out_of_reset();
+      wait_quiet();
+      alu_drop_early = 0;
+      read_back_cut_registers(0, 1);
+    end
+  endtask
+
   task automatic reset_core_mid_traffic(int low_cycles);
     stim.queue.delete();
+    alu_drop_early = rng.chance(50);
     fork
       run_random(120, 0, 5, 4);
       begin
@@ -1636,6 +1777,44 @@ module cavy_tb;
     join
     wait_core_out_of_reset();
     wait_quiet();
+    alu_drop_early = 0;
+    read_back_cut_registers(0, 5);
+  endtask
+
+  // With test_mode high the core pin reaches the top and the slices past
+  // the synchronizer. The block is quiet, and a reset in the usual way
+  // follows the return to func.
+  task automatic reset_core_test_mode();
+    bit [5:0] dst [COMPONENTS];
+    $display("reset_core_test_mode at core cycle %0d", cycle);
+    wait_quiet();
+    reg_write_word(REG_SCRATCH, 32'h7E57_0C00);
+    @(posedge clk_core);
+    #(core_period_ns * 0.3);
+    test_mode = 1;
+    check_first_accept = 0;
+    for (int i = 0; i < 4; i++) begin
+      wait_cycles(5 + rng.below(8));
+      pulse_core_reset(1 + 2 * i);
+      // past the abort flag's round trip, so that the read is served
+      repeat (6) @(posedge clk_reg);
+      reg_expect(REG_SCRATCH, 0, "scratch after a core reset in test_mode");
+      reg_expect(REG_PORT_STATUS, 0, "port_status after a core reset in test_mode with no access");
+      reg_write_word(REG_SCRATCH, 32'h7E57_0C01 + i);
+    end
+
+    @(posedge clk_core);
+    #(core_period_ns * 0.3);
+    test_mode = 0;
+    check_first_accept = 1;
+    pulse_core_reset(3);
+    wait_core_out_of_reset();
+    stim.send_tex(3, 5, 4'hF);
+    stim.no_dst(dst);
+    stim.send_simple_bundle(3, 0, 5, 5, 5, 5, dst);
+    stim.send_exp(3, 5, 4'hF);
+    wait_quiet();
+    reg_expect(REG_SCRATCH, 0, "scratch after the reset that follows test_mode");
   endtask
 
   task automatic test_reset_core();
@@ -1647,6 +1826,7 @@ module cavy_tb;
 
     // in mid-traffic, with words and beats offered on the reset edge
     for (int i = 0; i < 2; i++) reset_core_mid_traffic(4 + i * 5);
+    reset_core_cuts_result_rows();
     reg_expect(REG_SCRATCH, 0, "scratch after a core reset");
     reg_expect(REG_PORT_STATUS, 0, "port_status after core resets with no access");
     check_registers("after core resets");
@@ -1672,6 +1852,8 @@ module cavy_tb;
     reset_core_request_during_reset();
     reset_core_abort_boundary();
 
+    read_back_cut_registers(0, 5);
+
     // temporaries survive a core reset
     setup_world(0, 1, 8, 1, 0);
     pulse_core_reset(3);
@@ -1683,6 +1865,9 @@ module cavy_tb;
     // a reset of one core cycle in mid-traffic
     for (int i = 0; i < 3; i++) reset_core_mid_traffic(1);
     check_registers("reset_core after short resets");
+
+    reset_core_test_mode();
+    check_registers("reset_core after test_mode");
   endtask
 
   // test_mode hands the fabric pin straight to the L2 stages
@@ -1765,6 +1950,57 @@ module cavy_tb;
     window_check(other);
   endtask
 
+  // With test_mode high the register port pin acts at once: an open
+  // access is cut, and the aborted bit clears.
+  task automatic reset_reg_test_mode();
+    bit [31:0] value;
+    bit cut;
+    $display("reset_reg_test_mode at core cycle %0d", cycle);
+    wait_quiet();
+
+    // a request raised just after a core reset takes effect ends as aborted
+    @(posedge clk_reg);
+    #2.0;
+    rst_core_n = 0;
+    @(posedge clk_reg);
+    fork
+      reg_access(0, REG_ID, 0, value, cut);
+      begin
+        wait_cycles(90);
+        #(core_period_ns * 0.3);
+        rst_core_n = 1;
+      end
+    join
+    wait_core_out_of_reset();
+    reg_expect(REG_PORT_STATUS, 1, "aborted bit before a register port reset in test_mode");
+    reg_write_word(REG_SCRATCH, 32'h5EC0_7E57);
+
+    @(posedge clk_reg);
+    #1.0;
+    test_mode = 1;
+    pulse_reg_reset(1);
+    reg_expect(REG_PORT_STATUS, 0, "port_status after a register port reset in test_mode");
+    reg_expect(REG_SCRATCH, 32'h5EC0_7E57, "scratch after a register port reset in test_mode");
+    for (int i = 0; i < 3; i++) begin
+      fork
+        reg_access(0, REG_SCRATCH, 0, value, cut);
+        begin
+          while (reg_req !== 1'b1) @(posedge clk_reg);
+          repeat (i) @(posedge clk_reg);
+          pulse_reg_reset(1 + i);
+        end
+      join
+      reg_expect(REG_ID, ID_VALUE, "id right after a register port reset in test_mode");
+    end
+
+    @(posedge clk_reg);
+    #1.0;
+    test_mode = 0;
+    pulse_reg_reset(2);
+    wait_reg_out_of_reset();
+    reg_expect(REG_SCRATCH, 32'h5EC0_7E57, "scratch after the register port reset that follows test_mode");
+  endtask
+
   task automatic test_reset_reg();
     bit [31:0] value;
     bit cut;
@@ -1823,7 +2059,9 @@ module cavy_tb;
     join
     wait_core_out_of_reset();
     wait_quiet();
+    read_back_cut_registers(0, 5);
     for (int i = 0; i < 3; i++) reset_reg_in_slow_window_write(i);
+    reset_reg_test_mode();
     reg_expect(REG_ID, ID_VALUE, "id at the end");
     check_registers("reset_reg");
   endtask
