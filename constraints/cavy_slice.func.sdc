@@ -72,5 +72,13 @@ set_input_delay {*}$outside -max 450 $test_inputs
 set_input_delay {*}$outside -min 0 $test_inputs
 set_input_delay {*}$outside -max 300 [get_ports scan_en]
 set_input_delay {*}$outside -min 0 [get_ports scan_en]
+
+# scan_en changes only between the shift and the capture of a scan test,
+# which the 100 MHz tester clock paces, and never in functional operation.
+# Its paths get two core cycles for setup, hold stays at the same edge. The
+# tree clocks the clock gates about 200 ps before their registers, and
+# their test enables missed a single cycle by up to 60 ps.
+set_multicycle_path -setup 2 -from [get_ports scan_en]
+set_multicycle_path -hold 1 -from [get_ports scan_en]
 set_output_delay {*}$outside -max 400 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

@@ -1,4 +1,5 @@
-# cavy_slice stages: synthesis, floorplan, placement, clock tree and global route
+# cavy_slice stages: synthesis, floorplan, placement, clock tree, global
+# route, detailed route and the final database with its GDS
 # Each stage writes build/cavy_slice/STAGE/ with its database and a DEF, and
 # runs again only when the content of its inputs changes (scripts/stage.sh).
 
@@ -21,13 +22,13 @@ slice_flow = $(PNR_FLOW) DESIGN_CONFIG=$(SLICE_CONFIG) DESIGN_HOME=$(CAVY_ROOT) 
   PLATFORM_DIR=$(KIT_DIR) WORK_HOME=$(1) RESULTS_DIR=$(1) LOG_DIR=$(1)/logs \
   REPORTS_DIR=$(1)/reports OBJECTS_DIR=$(1)/objects
 
-slice_report = PLATFORM_DIR=$(KIT_DIR) STAGE_ODB=$(1) STAGE_SDC=$(SLICE_SDC) \
-  STAGE_REPORTS=$(2) STAGE_TIMING=$(3) $(PNR_RUN) $(CAVY_ROOT)/flow/common/report_stage.tcl \
-  > $(2)/report.log 2>&1
+slice_report = mkdir -p $(2) && PLATFORM_DIR=$(KIT_DIR) STAGE_ODB=$(1) STAGE_SDC=$(SLICE_SDC) \
+  STAGE_REPORTS=$(2) STAGE_TIMING=$(3) STAGE_CORNER=$(or $(4),SS) \
+  $(PNR_RUN) $(CAVY_ROOT)/flow/common/report_stage.tcl > $(2)/report$(4).log 2>&1
 
 slice_def = $(call slice_flow,$(1)) $(2).odb.def && mv $(1)/$(2).odb.def $(1)/$(2).def
 
-.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-grt slice-clean
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-eco slice-final slice-ir slice-clean
 
 # synthesis: netlist, its database and the outline
 SLICE_SYNTH := $(SLICE_BUILD)/synth
@@ -75,7 +76,8 @@ slice-place: slice-floorplan
 	    QT_QPA_PLATFORM=offscreen $(GUI_EXE) -no_init $(CAVY_ROOT)/flow/common/picture.tcl \
 	    > $(SLICE_PLACE)/picture.log 2>&1' \
 	  $(SLICE_FLOORPLAN)/stamp $(SLICE_CONFIG) $(SLICE_SDC) $(CAVY_ROOT)/tools/flow.mk \
-	  $(CAVY_ROOT)/flow/slice/place.tcl $(CAVY_ROOT)/flow/common/scan_stitch.tcl \
+	  $(CAVY_ROOT)/flow/slice/place.tcl $(CAVY_ROOT)/flow/slice/scan_ports.tcl \
+	  $(CAVY_ROOT)/flow/common/scan_stitch.tcl \
 	  $(CAVY_ROOT)/flow/common/place_repair.tcl \
 	  $(CAVY_ROOT)/flow/common/report_stage.tcl \
 	  $(CAVY_ROOT)/flow/common/picture.tcl
@@ -110,6 +112,66 @@ slice-grt: slice-cts
 	  $(SLICE_CTS)/stamp $(SLICE_CONFIG) $(SLICE_SDC) $(CAVY_ROOT)/tools/flow.mk \
 	  $(CAVY_ROOT)/flow/slice/grt.tcl $(CAVY_ROOT)/flow/slice/grt_report.tcl \
 	  $(CAVY_ROOT)/flow/common/report_stage.tcl $(CAVY_ROOT)/flow/common/congestion_picture.py
+
+# detailed route: the router, then filler cells in every free site
+SLICE_ROUTE := $(SLICE_BUILD)/route
+slice-route: slice-grt
+	@$(STAGE) $(SLICE_ROUTE) '$(PNR_FLOW)' '\
+	  cp $(SLICE_GRT)/5_1_grt.odb $(SLICE_GRT)/5_1_grt.sdc $(SLICE_ROUTE)/ && \
+	  $(call slice_flow,$(SLICE_ROUTE)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
+	    > $(SLICE_ROUTE)/flow.log 2>&1 && \
+	  $(call slice_def,$(SLICE_ROUTE),5_route) >> $(SLICE_ROUTE)/flow.log 2>&1 && \
+	  $(call slice_report,$(SLICE_ROUTE)/5_route.odb,$(SLICE_ROUTE)/reports,2) && \
+	  $(call slice_report,$(SLICE_ROUTE)/5_route.odb,$(SLICE_ROUTE)/reports,2,FF)' \
+	  $(SLICE_GRT)/stamp $(SLICE_CONFIG) $(SLICE_SDC) $(CAVY_ROOT)/tools/flow.mk \
+	  $(CAVY_ROOT)/flow/common/report_stage.tcl
+
+# timing ECO on the routed database, with the hold margins of the clock
+# tree stage (flow/slice/config.mk)
+SLICE_ECO := $(SLICE_BUILD)/eco
+slice-eco: slice-route
+	@$(STAGE) $(SLICE_ECO) '$(PNR_RUN) $(PNR_DONT_USE)' '\
+	  PLATFORM_DIR=$(KIT_DIR) ECO_IN=$(SLICE_ROUTE)/5_route.odb ECO_SDC=$(SLICE_SDC) \
+	    ECO_OUT=$(SLICE_ECO)/5_route ECO_DONT_USE="$(PNR_DONT_USE)" \
+	    HOLD_SLACK_MARGIN=5 CAVY_SRAM_HOLD_MARGIN=10 \
+	    $(PNR_RUN) $(CAVY_ROOT)/flow/slice/eco.tcl > $(SLICE_ECO)/eco.log 2>&1 && \
+	  $(call slice_report,$(SLICE_ECO)/5_route.odb,$(SLICE_ECO)/reports,2) && \
+	  $(call slice_report,$(SLICE_ECO)/5_route.odb,$(SLICE_ECO)/reports,2,FF)' \
+	  $(SLICE_ROUTE)/stamp $(SLICE_SDC) $(CAVY_ROOT)/tools/flow.mk \
+	  $(CAVY_ROOT)/flow/slice/eco.tcl $(CAVY_ROOT)/flow/common/report_stage.tcl
+
+# final database: netlist, DEF and the GDS with the SRAMs as their own cells,
+# copied under the names that the sign-off configuration reads
+SLICE_FINAL := $(SLICE_BUILD)/final
+slice-final: slice-eco
+	@$(STAGE) $(SLICE_FINAL) '$(PNR_FLOW) | $(GUI_EXE)' '\
+	  cp $(SLICE_ECO)/5_route.odb $(SLICE_ECO)/5_route.sdc $(SLICE_FINAL)/ && \
+	  $(call slice_flow,$(SLICE_FINAL)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report \
+	    > $(SLICE_FINAL)/flow.log 2>&1 && \
+	  $(call slice_flow,$(SLICE_FINAL)) do-gds >> $(SLICE_FINAL)/flow.log 2>&1 && \
+	  cp $(SLICE_FINAL)/6_final.def $(SLICE_FINAL)/cavy_slice.def && \
+	  cp $(SLICE_FINAL)/6_final.gds $(SLICE_FINAL)/cavy_slice.gds && \
+	  cp $(SLICE_FINAL)/6_final.v $(SLICE_FINAL)/cavy_slice.v && \
+	  $(call slice_report,$(SLICE_FINAL)/6_final.odb,$(SLICE_FINAL)/reports,2) && \
+	  $(call slice_report,$(SLICE_FINAL)/6_final.odb,$(SLICE_FINAL)/reports,2,FF) && \
+	  PLATFORM_DIR=$(KIT_DIR) PICTURE_DEF=$(SLICE_FINAL)/6_final.def PICTURE_PNG=$(SLICE_FINAL)/6_final.png \
+	    PICTURE_GROUPS="$(SLICE_PICTURE_GROUPS)" \
+	    QT_QPA_PLATFORM=offscreen $(GUI_EXE) -no_init $(CAVY_ROOT)/flow/common/picture.tcl \
+	    > $(SLICE_FINAL)/picture.log 2>&1' \
+	  $(SLICE_ECO)/stamp $(SLICE_CONFIG) $(SLICE_SDC) $(CAVY_ROOT)/tools/flow.mk \
+	  $(CAVY_ROOT)/flow/common/report_stage.tcl $(CAVY_ROOT)/flow/common/picture.tcl
+
+# static IR drop of the final database, fed at the sign-off configuration's
+# feed points (an estimate at TT with the timer's default activities)
+SLICE_IR := $(SLICE_BUILD)/ir
+slice-ir: slice-final
+	@$(STAGE) $(SLICE_IR) '$(PNR_RUN)' '\
+	  PLATFORM_DIR=$(KIT_DIR) IR_ODB=$(SLICE_FINAL)/6_final.odb IR_SDC=$(SLICE_SDC) \
+	    IR_CONFIG=$(CAVY_ROOT)/signoff/cavy_slice.toml IR_OUT=$(SLICE_IR) \
+	    $(PNR_RUN) $(CAVY_ROOT)/flow/slice/ir.tcl > $(SLICE_IR)/ir.log 2>&1 && \
+	  grep -A10 "IR report" $(SLICE_IR)/ir.log > $(SLICE_IR)/ir_drop.txt' \
+	  $(SLICE_FINAL)/stamp $(SLICE_SDC) $(CAVY_ROOT)/signoff/cavy_slice.toml \
+	  $(CAVY_ROOT)/flow/slice/ir.tcl
 
 slice-clean:
 	rm -rf $(SLICE_BUILD)

@@ -219,3 +219,102 @@ router's. Area is standard-cell area without taps and fill.
      - not run
      - not run
      - 14,886
+   * - slice-col-1
+     - 2026-12-21
+     - 1642757 with lane columns and bit-ordered pins (not kept)
+     - slice
+     - placement
+     - -81.7 (ideal clocks)
+     - -37,494
+     - -9.7 (ideal clocks)
+     - 504,206 (placed database)
+     - not run
+     - 12,518
+   * - slice-band-1
+     - 2026-12-21
+     - 1642757 with bands of 4 bits (not kept)
+     - slice
+     - placement
+     - -16.7 (ideal clocks)
+     - -33.6
+     - -8.3 (ideal clocks)
+     - 626,619 (placed database)
+     - not run
+     - 12,430
+   * - slice-pins-2
+     - 2026-12-21
+     - 1642757 with the pins between the columns (not kept)
+     - slice
+     - placement
+     - +26.5 (ideal clocks)
+     - 0
+     - -9.7 (ideal clocks)
+     - 27,612 (placed database)
+     - not run
+     - 12,118
+   * - slice-route-1
+     - 2026-12-21
+     - 1642757 with the route, ECO and final stages
+     - slice
+     - detailed route (failed)
+     - -377.5 (global route)
+     - -123,269
+     - +0.8
+     - 72,534
+     - 32,278 and unrouted nets
+     - 13,426
+   * - slice-rtl-1
+     - 2026-12-21
+     - scratch copy with the two-level temporary read
+     - slice
+     - route and ECO
+     - -121.9
+     - -17,651
+     - +5.3
+     - 266
+     - 6
+     - 13,846
+   * - slice-rtl-2
+     - 2026-12-21
+     - as slice-rtl-1 with a gap between the SRAMs (SRAM clocks on gated leaves)
+     - slice
+     - final and views
+     - -41.3 (sign-off)
+     - -146
+     - +5.0 FF
+     - 115
+     - 0
+     - 13,812
+   * - slice-rtl-4
+     - 2026-12-21
+     - as slice-rtl-2 with scan-out buffers and the scan_en exception (SRAM clocks on gated leaves)
+     - slice
+     - final
+     - -40.6 (sign-off)
+     - -70
+     - -7.9 FF
+     - 254
+     - 0
+     - 13,425
+   * - slice-route-2
+     - 2026-12-21
+     - af85f51 with the flow of slice-rtl-4 (SRAM clocks on gated leaves)
+     - slice
+     - final and views
+     - -40.6 (sign-off)
+     - -70
+     - -7.9 FF
+     - 254
+     - 0
+     - 13,425
+   * - slice-route-3
+     - 2026-12-21
+     - af85f51 with the SRAM clocks on ungated leaves
+     - slice
+     - final, views and IR
+     - -40.6 (sign-off)
+     - -51
+     - -5.8 FF
+     - 392
+     - 0
+     - 13,615

@@ -1,7 +1,8 @@
 # Layout picture of a DEF, for openroad under QT_QPA_PLATFORM=offscreen
-# Environment: PLATFORM_DIR, PICTURE_DEF, PICTURE_PNG, and PICTURE_GROUPS,
-# instance patterns drawn in the highlight colours green, yellow, cyan,
-# magenta, red, dark green, dark magenta and blue, in that order.
+# Environment: PLATFORM_DIR, PICTURE_DEF, PICTURE_PNG, PICTURE_WIDTH in
+# pixels (1200 if unset), and PICTURE_GROUPS, instance patterns drawn in the
+# highlight colours green, yellow, cyan, magenta, red, dark green, dark
+# magenta and blue, in that order.
 
 set kit $::env(PLATFORM_DIR)
 read_lef $kit/lef/asap7_tech_1x_201209.lef
@@ -21,6 +22,6 @@ gui::show {
     incr index
   }
   gui::clear_selections
-  save_image -width 1200 $::env(PICTURE_PNG)
+  save_image -width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1200}] $::env(PICTURE_PNG)
   exit
 } false

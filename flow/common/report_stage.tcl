@@ -1,14 +1,17 @@
-# Cell counts and, for placed stages, timing at the slow corner
+# Cell counts and, for placed stages, timing at one corner
 # Environment: PLATFORM_DIR, STAGE_ODB, STAGE_SDC, STAGE_REPORTS, and
-# STAGE_TIMING at 1 for a placed database.
+# STAGE_TIMING at 1 for a placed database (placement parasitics) or 2 for a
+# routed one (extracted parasitics). STAGE_CORNER is SS unless set to TT or
+# FF; a corner other than SS writes its reports with the corner's name.
 
 set kit $::env(PLATFORM_DIR)
 set out $::env(STAGE_REPORTS)
+set corner [expr {[info exists ::env(STAGE_CORNER)] ? $::env(STAGE_CORNER) : "SS"}]
+set suffix [expr {$corner eq "SS" ? "" : "_$corner"}]
 file mkdir $out
 
-# slow corner
 foreach vt {RVT LVT SLVT} {
-  foreach lib [glob $kit/lib/NLDM/asap7sc7p5t_*_${vt}_SS_nldm_*.lib*] { read_liberty $lib }
+  foreach lib [glob $kit/lib/NLDM/asap7sc7p5t_*_${vt}_${corner}_nldm_*.lib*] { read_liberty $lib }
 }
 read_liberty $kit/lib/NLDM/fakeram_256x64.lib
 read_db $::env(STAGE_ODB)
@@ -53,7 +56,7 @@ foreach inst [$block getInsts] {
 set core [$block getCoreArea]
 set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
 
-set report [open $out/cells.txt w]
+set report [open $out/cells$suffix.txt w]
 dict for {key value} $counts { puts $report [format "%-12s %d" $key $value] }
 puts $report [format "%-12s %.1f%%" slvt_share [expr {100.0 * [dict get $counts slvt] / max(1, [dict get $counts cells])}]]
 puts $report [format "%-12s %.1f" cell_um2 $cell_area]
@@ -64,8 +67,31 @@ if {$core_area > 0} {
 }
 close $report
 
-# timing with placement parasitics, ideal clocks
-if {[info exists ::env(STAGE_TIMING)] && $::env(STAGE_TIMING)} {
+# timing with placement parasitics and ideal clocks, or extracted
+# parasitics and the tree
+set timing [expr {[info exists ::env(STAGE_TIMING)] ? $::env(STAGE_TIMING) : 0}]
+if {$timing == 2} {
+  set ::clock_tree_built 1
+  read_sdc $::env(STAGE_SDC)
+  set_propagated_clock [all_clocks]
+  source $kit/setRC.tcl
+  # The timer sees extracted wires only once they are read back as SPEF.
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+  write_spef $out/stage$suffix.spef
+  read_spef $out/stage$suffix.spef
+
+  report_tns > $out/timing_summary$suffix.txt
+  report_wns >> $out/timing_summary$suffix.txt
+  report_worst_slack -max >> $out/timing_summary$suffix.txt
+  report_worst_slack -min >> $out/timing_summary$suffix.txt
+  report_tns -min >> $out/timing_summary$suffix.txt
+  report_clock_skew >> $out/timing_summary$suffix.txt
+  report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $out/worst_paths$suffix.txt
+  report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 > $out/hold_paths$suffix.txt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical$suffix.txt
+  report_failing_paths -format tsv -max_count 60 -file $out/failing$suffix.tsv
+} elseif {$timing == 1} {
   read_sdc $::env(STAGE_SDC)
   source $kit/setRC.tcl
   estimate_parasitics -placement

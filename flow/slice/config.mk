@@ -39,7 +39,7 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY_LB_ADDON = 0.05
 export PRE_GLOBAL_PLACE_TCL = $(DESIGN_HOME)/flow/slice/place.tcl
-export POST_GLOBAL_PLACE_TCL = $(DESIGN_HOME)/flow/common/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(DESIGN_HOME)/flow/slice/scan_ports.tcl
 export POST_DETAIL_PLACE_TCL = $(DESIGN_HOME)/flow/common/place_repair.tcl
 
 # clock tree
@@ -55,8 +55,14 @@ export HOLD_SLACK_MARGIN = 5
 export CAVY_SRAM_HOLD_MARGIN = 10
 
 # global route
-# Overflow is reported, not fatal, while the placement is judged.
+# Overflow is reported, not fatal, so that the detailed router judges it.
 export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_HOME)/flow/slice/grt.tcl
 export POST_GLOBAL_ROUTE_TCL = $(DESIGN_HOME)/flow/slice/grt_report.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -allow_congestion -verbose
-export SKIP_INCREMENTAL_REPAIR = 1
+export SKIP_INCREMENTAL_REPAIR = 0
+
+# detailed route
+# The router is held to the slice's own layers, since M6 and above belong
+# to the top.
+export DETAILED_ROUTE_ARGS = -bottom_routing_layer M2 -top_routing_layer M5 -verbose 1 \
+  -drc_report_iter_step 5

@@ -2,17 +2,40 @@
 
 # SRAM clock pins onto the register tree
 # Each SRAM takes the leaf net of the nearest register that the ungated tree
-# clocks, so it is clocked with the registers around it.
+# clocks, so it is clocked with the registers around it. The tree also
+# buffers the branches behind the clock gates, so each leaf is traced back
+# through its buffers to the clock port, and a leaf behind a gate is
+# refused: an SRAM on it would be clocked only while the gate is open.
+proc ungated_leaf {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {[llength [$net getBTerms]]} { return 1 }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return 0 }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} { return 0 }
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} { return 0 }
+  }
+  return 0
+}
+
 set block [ord::get_db_block]
 set leaves {}
+set checked [dict create]
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
   set net [[$inst findITerm CLK] getNet]
   if {$net eq "NULL"} continue
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  set name [$net getName]
+  if {![dict exists $checked $name]} {
+    dict set checked $name [ungated_leaf $net]
+  }
+  if {![dict get $checked $name]} continue
   lassign [$inst getLocation] x y
   lappend leaves [list $x $y $net]
+}
+if {![llength $leaves]} {
+  utl::error FLW 963 "cts: no register is clocked by the ungated tree"
 }
 foreach {name clock} $::cavy_sram_clocks {
   set inst [$block findInst $name]

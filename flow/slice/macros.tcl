@@ -8,6 +8,7 @@ set core_left [ord::dbu_to_microns [$core xMin]]
 set core_right [ord::dbu_to_microns [$core xMax]]
 set core_top [ord::dbu_to_microns [$core yMax]]
 
+set bank_gap 0.288
 set placed 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -28,8 +29,11 @@ foreach inst [$block getInsts] {
     set orient R0
   }
   # place_macro moves the macro onto the M4 tracks, so it starts one track
-  # low to stay inside the core.
-  set y [expr {$core_top - ($bank + 1) * $height - 0.048}]
+  # low to stay inside the core. The banks stand 0.288 um apart, because
+  # the lowest read pin lies 0.048 um above the macro's south edge, and the
+  # router finds no way into it beside the obstruction of an abutting
+  # macro.
+  set y [expr {$core_top - ($bank + 1) * $height - $bank * $bank_gap - 0.048}]
   place_macro -macro_name $name -location [list $x $y] -orientation $orient
   $inst setPlacementStatus FIRM
   incr placed

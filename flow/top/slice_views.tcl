@@ -1,9 +1,10 @@
-# Views of the placed slice for the top: an abstract LEF, and a timing model
-# of one corner (a session for each corner, so that no corner's delays leak
-# into the other's model).
+# Views of the slice for the top: an abstract LEF, and a timing model of one
+# corner (a session for each corner, so that no corner's delays leak into
+# the other's model).
 # Environment: PLATFORM_DIR, VIEW_ODB, VIEW_SDC, VIEW_CORNER (SS, TT or FF),
-# VIEW_OUT, VIEW_PLACED at 1 for a placed database, and VIEW_LEF at 1 for the
-# session that writes the LEF.
+# VIEW_OUT, VIEW_PARASITICS (extracted for a routed database, placement for
+# a placed one, none for a floorplan), and VIEW_LEF at 1 for the session that
+# writes the LEF.
 
 set kit $::env(PLATFORM_DIR)
 set corner $::env(VIEW_CORNER)
@@ -19,10 +20,23 @@ set design [[ord::get_db_block] getName]
 
 # The SDC is read without its driving cells (CAVY_NO_DRIVERS), which the
 # model would otherwise count into every arc.
+# A routed slice is timed with its tree, so the port budgets count from the
+# tree's mean arrival as they do at sign-off.
+set parasitics $::env(VIEW_PARASITICS)
+if {$parasitics eq "extracted"} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(VIEW_SDC)
 source $kit/setRC.tcl
-if {$::env(VIEW_PLACED)} {
-  estimate_parasitics -placement
+switch $parasitics {
+  extracted {
+    set_propagated_clock [all_clocks]
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+    write_spef $out/$design.spef
+    read_spef $out/$design.spef
+  }
+  placement { estimate_parasitics -placement }
 }
 
 # The top's tree drives the clock pin, so no source latency goes in.
