@@ -73,13 +73,21 @@ North strip
 ~~~~~~~~~~~
 
 The SRAMs stand in eight mirrored pairs, banks 2k and 2k+1, with their pin
-edges facing across a shared pin channel 10 um wide. Bank 2k is mirrored
+edges facing across a shared pin channel 6 um wide. Bank 2k is mirrored
 (``MY``) so that its pins face east. The pairs are spread evenly over the
 strip east of the first 120 um, which is kept for the sequencer, dispatch and
-the register port beside their pins on the west edge. Each SRAM is centred in
-the strip's height, which leaves a band of 8.16 um above and below it.
+the register port beside their pins on the west edge.
 
-Regions hold the logic that belongs beside one macro:
+The SRAMs stand against the north edge, below a band of 3.24 um for the
+port buffers of ``tex_data`` and ``exp_data``, with their foot rounded down
+to the 2.16 um step so that their pins stay on the M4 tracks. That leaves
+one band between the slices' north edge and the SRAMs (12.96 um in run
+top-grt-3, the foot at y = 239.76 um). The SRAMs block M1 to M4, so a vertical cut through one meets M2
+and M4 only in the bands, and M6 over the whole strip. With the free rows in
+one band beside the slices, the crossbars that run along the strip sit next
+to the slices' M6 and M7, which the top owns (see "Routing").
+
+Regions hold the logic that belongs beside one macro or one lane:
 
 .. list-table:: Regions (``flow/top/l2_stages.tcl``, ``flow/top/regions.tcl``)
    :header-rows: 1
@@ -90,9 +98,12 @@ Regions hold the logic that belongs beside one macro:
    * - ``bank_pairK``
      - pin channel of SRAM pair k
      - the gates that drive the two banks' SRAM pins
-   * - ``lane_requestS``
-     - 4.32 um band just above slice s, over the span of its north pins
-     - the first lane request registers of slice s
+   * - ``lane_columnS``
+     - the lowest 7.56 um of the band above slice s, over the slice's width
+     - both lane request registers, the return registers, the texture beat,
+       the export buffer and export data registers of the slice's four
+       lanes, the gates that feed each of them alone, and the write data
+       multiplexers into the slice
    * - ``l2_stage1``, ``l2_repeaters``, ``l2_stage2``
      - channels 0, 1 and 2, above their foot
      - the L2 stages (below)
@@ -103,14 +114,39 @@ Regions hold the logic that belongs beside one macro:
 
 The placer keeps every other cell out of a region, so the regions are small.
 The bank logic sits by its SRAM because the SRAM outputs are weak and the
-store merge runs from an SRAM's outputs back to its own inputs. The store
-data registers are not held there: they take their lanes' data from the
-second request register across the strip, and the merge cycle after them
-has time to spare, so the placer puts them between the two. The lane
-request registers take the group memory rows, which leave the slices
-unregistered with a budget of 180 ps. The second request register has no
-region: the placer puts it in the strip between the banks it feeds, so that
-no bank is more than about half the strip away from it.
+store merge runs from an SRAM's outputs back to its own inputs. The region
+holds only about 23 um\ :sup:`2` of cells in 161 um\ :sup:`2`, but it also
+keeps the crossbar gates out of the pin channel, so that only the SRAM
+pins' own nets leave it. The channel is 6 um wide rather than 10 um, so
+that each gap between two pairs has 4 um more of free rows for the crossbar
+gates that serve the banks, which lowered the overflow by 30 and 45% in two
+runs (top-fp-3). A strip of 2.16 um along each SRAM's pins was too narrow
+for the bank registers (run top-fp-2). The store data registers are
+not held there: they take their lanes' data from the second request
+register across the strip, and the merge cycle after them has time to
+spare, so the placer puts them between the two.
+
+Each lane's registers stand above the lane's own slice pins, because the
+data they hold runs straight up from the slice or back into it: the
+request rows, the export rows, and the write data. Left free, the placer
+put the second request registers at the east end of the strip beside the
+grants, the return registers at the west end beside the write merge, and
+nearly half of the export buffer over the first 150 um, and each of these
+then crossed the strip (run top-span-1). The lane request registers take
+the group memory rows, which leave the slices unregistered with a budget of
+180 ps. With the second request register above its lane too, the request
+crossbar is a broadcast of each lane's 45 bits from above the lane to the
+16 banks, which puts 720 wires across any cut of the strip, whatever the
+place of the cut. The columns fill about 83% of their 7.56 um. The upper
+3.2 um of the band is left to the crossbar gates: columns up to the SRAMs
+pushed those gates into the gaps between the pairs and doubled the overflow
+(run top-fp-2).
+
+The SRAMs against the north band leave a notch of 5.4 um of rows between
+the last SRAM's halo and the east edge, which the macro placer blocks and
+files under that SRAM. The floorplan removes that blockage again
+(``flow/top/pdn.tcl``), so that each SRAM keeps only its halo and the rows
+are used like any other.
 
 Channels
 ~~~~~~~~
@@ -661,49 +697,109 @@ Routing
 
 Signal nets route on M2 to M7 and clock nets on M4 to M7. Over the slices
 the top has M6 and M7 alone, since the slices' abstracts block M1 to M5. The
-global router takes a quarter off every layer's capacity, as the platform
-does, and has 30 rounds against congestion. Its result is kept even with
-overflow, so that the congestion can be judged
+global router keeps a quarter of every layer's capacity back for detailed
+routing, as the platform does, but only 5% of M6 and M7 over the slices,
+where these layers carry straight runs with no cell or pin to reach
+(``flow/top/grt.tcl``). It has 30 rounds against congestion. Its result is
+kept even with overflow, so that the congestion can be judged
 (``build/cavy_rf/grt/reports/grt_overflow.txt`` and
 ``5_1_grt_congestion.png``). ``make top-route`` starts detailed routing only
-when the global route has no overflow at all.
+when the global route has no overflow at all. Note that the layer table
+counts the share kept back as use.
 
-The top does not route yet. Global routing overflows by 600,274 tracks with
-the RTL of f66f304 (run top-grt-2), and by 1,166,126 with the RTL before it
-(run top-grt-1):
+After every global route the grt stage also writes the wire of each RTL
+signal group (``flow/top/net_spans.tcl``, ``reports/net_spans.txt``): the
+nets' bounding boxes, the router's guides on each layer, and how many wires
+each group puts across the vertical cuts of the strip. A gate or buffer
+counts with the nearest register that drives it and the nearest register
+that it feeds, so the repairs' buffers count with the signal they carry.
 
-.. list-table:: Overflow by layer, run top-grt-2
+The top does not route yet. In top-grt-2 the request crossbar (second
+request register to the store data and row selects) took 21% of all the
+wire and the return crossbar (SRAM outputs to the return registers) 16%,
+and together they put about 1,350 wires across a cut of the strip, where a
+cut through an SRAM meets about 1,660 horizontal tracks: M6 over the whole
+strip, and M2 and M4 only beside the SRAMs, which block M1 to M4. The
+placer had also put the crossbars' registers at the far ends of the strip
+(run top-span-1). The lane columns and the SRAMs against the north band
+(see "North strip") hold those registers above their lanes:
+
+.. list-table:: Global route of the top, by floorplan (RTL of the main
+   branch at each run)
    :header-rows: 1
 
-   * - Layer
-     - Use
+   * - Run
+     - Floorplan, views
      - Overflow (tracks)
-   * - M2
-     - 98.3%
-     - 136,294
-   * - M3
-     - 96.3%
-     - 19,515
-   * - M4
-     - 98.8%
-     - 133,240
-   * - M5
-     - 95.3%
-     - 22,736
-   * - M6
-     - 71.5%
-     - 227,144
-   * - M7
-     - 54.9%
-     - 61,345
+     - Request and return crossbars across a cut
+   * - top-grt-2
+     - pairs centred, placed slice, RTL of f66f304
+     - 600,274
+     - 758 and 590
+   * - top-fp-1, before
+     - pairs centred, placed slice, RTL of af85f51
+     - 2,840,338
+     - 1,111 and 1,390
+   * - top-fp-1
+     - lane columns, placed slice
+     - 1,021,567
+     - 853 and 1,084
+   * - top-grt-3, before
+     - pairs centred, routed slice
+     - stopped at the clock tree, 1,674 sites short
+     -
+   * - top-grt-3
+     - lane columns, routed slice
+     - 1,268,396
+     - 1,012 and 1,181
+   * - top-grt-3, M6 and M7
+     - as above, 5% kept on M6 and M7 over the slices
+     - 1,147,028
+     - 1,012 and 1,181
+   * - top-grt-3, halos
+     - as above, the notch beside the last SRAM freed
+     - 1,385,866
+     - 1,117 and 1,238
+   * - top-fp-3
+     - as top-grt-3, pin channels of 6 um, the notch blocked
+     - 797,780
+     - 749 and 918
+   * - top-fp-3, halos
+     - as top-grt-3, pin channels of 6 um, the notch freed (the flow as it
+       stands)
+     - 765,303
+     - 801 and 953
 
-The use of M2 to M5 counts the slices' blockages as full. The overflow lies
-in the strip east of the sequencer's room, around the SRAM pairs, and in the
-lane request bands above the slices, about 19% of the die. M6 and M7 over
-the slices stay lightly used, because the crowded nets run between the
-strip's own cells and the SRAM pins. With only 0.05 taken off each layer the
-overflow is still 334,086 tracks, so it calls for fewer wires in the strip or
-a taller strip, not for other routing settings.
+The RTL of af85f51 gives each lane two return registers, which the
+earlier floorplan left free, so its overflow rose more than fourfold; the
+lane columns take it back below half. Taller lane columns up to the SRAMs
+(top-fp-2) doubled the overflow, because they push the crossbar gates out
+of the band. Two RTL changes were tried on scratch copies (top-rtl-1 and
+top-rtl-2): bank lane registers with one return word a lane gave -16% with
+the placed slice's views and +198% with the routed slice's, and a return OR
+tree kept in the banks' order cost 8,000 cells and did not shorten the
+crossbar. Neither is taken.
+
+The strip is so full that small changes move the overflow by a fifth or
+more either way: freeing the 240 um\ :sup:`2` of the notch raised it by 21%
+with 10 um pin channels. Only changes that move it further than that, in
+more than one run, are taken. The 6 um pin channels lowered it by 30 and
+45%. The placed slack moves as much: -1,080 ps in one of those runs (on
+the return side's control, which the lane columns spread over the die) and
+-345 ps in the other (on the ``l2_out`` clear, the worst path of the
+earlier floorplan too).
+
+What is left is the bisection of the two crossbars. Any round may send each
+of the 16 lanes to a different bank, so a cut through the middle of the
+strip must carry the requests of the lanes on one side to the banks on the
+other (16 lanes x 45 bits = 720 wires) and their words back (16 x 32 = 512
+wires), about 1,230 wires before the command word, the grants and the
+banks' own wiring. In top-grt-3 the gcell columns through an SRAM asked for
+about 3,330 horizontal tracks where 1,690 are free, and the router already
+used M6 and M7 over the top 60 um of the slices at 86 to 108%. So the
+strip needs a crossbar with fewer wires across it, which is an
+architectural change, or more horizontal tracks than a 58 um strip with
+42 um SRAMs gives.
 
 Detailed routing and filler cells (``top-route``) and the final stage
 (``top-final``) follow once the global route is clean. The final stage

@@ -105,7 +105,8 @@ top-cts: top-place
 	  $(CAVY_ROOT)/flow/top/prepare.tcl $(CAVY_ROOT)/flow/top/cts.tcl $(CAVY_ROOT)/flow/top/cts_repair.tcl \
 	  $(CAVY_ROOT)/flow/top/keep_regions.tcl $(CAVY_ROOT)/flow/top/picture.py $(TOP_HOOKS)
 
-# global route: overflow by layer, congestion picture, timing on the routes
+# global route: overflow by layer, congestion picture, timing on the routes,
+# and the wire of each RTL signal group
 TOP_GRT := $(TOP_BUILD)/grt
 top-grt: top-cts
 	@$(STAGE) $(TOP_GRT) '$(PNR_FLOW)' '\
@@ -114,10 +115,12 @@ top-grt: top-cts
 	  $(call top_def,$(TOP_GRT),5_1_grt) >> $(TOP_GRT)/flow.log 2>&1 && \
 	  $(call top_report,$(TOP_GRT)/5_1_grt.odb,$(TOP_GRT)/reports,0,) && \
 	  python3 $(CAVY_ROOT)/flow/common/congestion_picture.py $(TOP_GRT)/reports/grt_gcells.csv \
-	    $(TOP_GRT)/reports/grt_macros.csv $(TOP_GRT)/5_1_grt_congestion.png > $(TOP_GRT)/picture.log 2>&1' \
+	    $(TOP_GRT)/reports/grt_macros.csv $(TOP_GRT)/5_1_grt_congestion.png > $(TOP_GRT)/picture.log 2>&1 && \
+	  SPAN_ODB=$(TOP_GRT)/5_1_grt.odb SPAN_OUT=$(TOP_GRT)/reports \
+	    $(PNR_RUN) $(CAVY_ROOT)/flow/top/net_spans.tcl > $(TOP_GRT)/reports/net_spans.log 2>&1' \
 	  $(TOP_CTS)/stamp $(TOP_CONFIG) $(TOP_SDC) $(CAVY_ROOT)/tools/flow.mk \
 	  $(CAVY_ROOT)/flow/top/prepare.tcl $(CAVY_ROOT)/flow/top/grt.tcl $(CAVY_ROOT)/flow/top/grt_report.tcl \
-	  $(CAVY_ROOT)/flow/common/congestion_picture.py $(TOP_HOOKS)
+	  $(CAVY_ROOT)/flow/common/congestion_picture.py $(CAVY_ROOT)/flow/top/net_spans.tcl $(TOP_HOOKS)
 
 # detailed route and filler cells, only after a global route without
 # overflow

@@ -318,3 +318,80 @@ router's. Area is standard-cell area without taps and fill.
      - 392
      - 0
      - 13,615
+   * - top-span-1
+     - 2026-12-21
+     - top-grt-2's database (RTL f66f304), net spans only
+     - top
+     - global route (read only)
+     - -1,499.6
+     - -2,940,402
+     - -395.9 SS, -236.3 FF
+     - 600,274
+     - not run
+     - 14,530
+   * - top-fp-1
+     - 2026-12-21
+     - af85f51 with SRAMs against the north band and lane columns (placed slice's views); before: committed floorplan, scratch tree base-2
+     - top
+     - global route
+     - -1,529.6 (placed -329.2); before -2,827.2 (placed -268.0)
+     - -2,149,025; before -6,758,291
+     - -444.6 SS, -263.1 FF; before -1,321.0, -1,719.6
+     - 1,021,567; before 2,840,338
+     - not run
+     - 14,917; before 15,198
+   * - top-rtl-1
+     - 2026-12-21
+     - as top-fp-1, scratch RTL: bank lane registers, one return word a lane (not kept)
+     - top
+     - global route
+     - -1,798.0 (placed -400.2)
+     - -1,950,118
+     - -382.2 SS, -244.2 FF
+     - 862,030 (3,777,806 with the routed slice's views)
+     - not run
+     - 15,608
+   * - top-fp-2
+     - 2026-12-21
+     - as top-rtl-1, lane columns up to the SRAMs (not kept)
+     - top
+     - global route
+     - -2,399.9 (placed -1,188.3)
+     - -6,430,400
+     - -729.5 SS, -611.3 FF
+     - 1,705,482
+     - not run
+     - 14,466
+   * - top-rtl-2
+     - 2026-12-21
+     - as top-rtl-1, return OR tree kept whole (not kept), outline held at top-rtl-1's
+     - top
+     - clock tree (legalization failed)
+     - -841.7 (placed)
+     - -602,456
+     - not run
+     - not run (estimate 1,595%)
+     - not run
+     - 15,552 (placed)
+   * - top-grt-3
+     - 2026-12-21
+     - aa59c25 with the new top floorplan and the routed slice's views (build/cavy_rf_runs/grt-7); before: floorplan of aa59c25 stopped at the clock tree, 1,674 sites short
+     - top
+     - global route
+     - -1,550.8 (placed -545.1)
+     - -2,676,052
+     - -350.4 SS, -219.8 FF
+     - 1,385,866 (1,268,396 and 1,147,028 with the SRAM notch blocked)
+     - not run
+     - 15,202
+   * - top-fp-3
+     - 2026-12-21
+     - aa59c25 with the flow of top-grt-3 and 6 um SRAM pin channels (build/cavy_rf_runs/grt-8, and build/cavy_rf); a first run with the notch blocked (grt-6) read 797,780 and -1,079.6 placed
+     - top
+     - global route
+     - -1,216.9 (placed -345.4)
+     - -1,878,339
+     - -368.1 SS, -267.0 FF
+     - 765,303
+     - not run
+     - 15,566

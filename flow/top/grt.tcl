@@ -14,3 +14,28 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+
+# Over the slices M6 and M7 carry only straight runs, with no cell or pin to
+# reach, so there they keep a twentieth back for detailed routing instead
+# of a quarter. The router spills the strip's buses onto them for some 60 um
+# below the strip. Everywhere else the quarter stays.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set slices {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "cavy_slice"} { lappend slices [$inst getBBox] }
+}
+set slices [lsort -command {apply {{a b} { expr {[$a xMin] - [$b xMin]} }}} $slices]
+set slice_top [ord::dbu_to_microns [[lindex $slices 0] yMax]]
+set die_width [ord::dbu_to_microns [$die xMax]]
+set die_height [ord::dbu_to_microns [$die yMax]]
+set kept [list [list 0 $slice_top $die_width $die_height]]
+foreach west [lrange $slices 0 end-1] east [lrange $slices 1 end] {
+  lappend kept [list [ord::dbu_to_microns [$west xMax]] 0 [ord::dbu_to_microns [$east xMin]] $slice_top]
+}
+set_global_routing_layer_adjustment M6-M7 0.05
+foreach box $kept {
+  foreach layer {M6 M7} {
+    set_global_routing_region_adjustment $box -layer $layer -adjustment 0.25
+  }
+}

@@ -34,3 +34,20 @@ add_pdn_connect -grid slices -layers {M5 M8} -cut_pitch 0.114
 # group memory SRAMs
 define_pdn_grid -name sram -macro -cells fakeram_256x64 -halo 1.08 -voltage_domains CORE
 add_pdn_connect -grid sram -layers {M4 M5}
+
+# notch beside the last SRAM
+# The macro placer blocks the rows between the last SRAM's halo and the east
+# edge, which the thin north band closes at the top, and files that blockage
+# under the SRAM. The rows are free ones like any other, so the blockage goes
+# and each SRAM keeps only its halo.
+set block [ord::get_db_block]
+foreach blockage [$block getBlockages] {
+  set inst [$blockage getInstance]
+  if {$inst eq "NULL" || ![$blockage isSoft]} continue
+  set halo [$blockage getBBox]
+  set box [$inst getBBox]
+  if {[$halo xMin] >= [$box xMax] || [$halo xMax] <= [$box xMin]} {
+    utl::info FLW 988 "pdn: soft blockage beside [$inst getName] removed"
+    odb::dbBlockage_destroy $blockage
+  }
+}

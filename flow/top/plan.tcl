@@ -14,7 +14,9 @@ namespace eval ::plan {
 
   # north strip
   variable sequencer_room 120.0
-  variable pair_channel 10.0
+  variable pair_channel 6.0
+  variable north_band 3.24
+  variable column_band 7.56
 
   # The foot of each channel is kept for the gates of the ALU valid bits.
   variable channel_foot 6.48
@@ -49,12 +51,16 @@ proc ::plan::slice_x {index die_width slice_width} {
 }
 
 # Shared pin channel of SRAM pair k: the SRAMs of banks 2k and 2k+1 stand on
-# either side of it, the pairs spread evenly east of the sequencer's room and
-# centred in the strip's height.
+# either side of it, the pairs spread evenly east of the sequencer's room.
+# They stand against the north band of port buffers, so that the strip's
+# free rows lie in one band along the slices' north edge. Their foot is
+# rounded down to the 2.16 um step, which keeps the SRAM pins on the M4
+# tracks.
 proc ::plan::pair_channel {pair die_width die_height slice_height sram_height} {
   set pitch [expr {($die_width - $::plan::sequencer_room) / 8}]
   set center [expr {$::plan::sequencer_room + ($pair + 0.5) * $pitch}]
-  set bottom [expr {$slice_height + ($die_height - $slice_height - $sram_height) / 2}]
+  set bottom [expr {floor(($die_height - $::plan::north_band - $sram_height) / $::plan::width_step + 1e-6) \
+    * $::plan::width_step}]
   list [expr {$center - $::plan::pair_channel / 2}] $bottom \
     [expr {$center + $::plan::pair_channel / 2}] [expr {$bottom + $sram_height}]
 }

@@ -1,12 +1,13 @@
 # Regions for the logic that belongs beside one macro
 # Each SRAM pair's shared pin channel holds the two banks' own registers and
 # the gates that drive the SRAM pins, since the SRAM outputs are weak and the
-# merge path runs from an SRAM's outputs back to its inputs.
+# merge path runs from an SRAM's outputs back to its inputs. The crossbar
+# gates stay out of it, so that only the SRAM pins' own nets leave the
+# channel.
 #
 # The group memory rows leave a slice unregistered, so the lane request
-# registers of slice s are held in a band just above its north pins, with the
-# registered bank decodes of its four lanes (16 bits a lane), which are loaded
-# from them.
+# registers of slice s are held in a band just above its north pins, with
+# the other registers that serve its lanes (below).
 #
 # The gate that clears alu_op_valid[s] in reset is held at the foot of the
 # channel nearest the slice's pin, since no row lies beside the pin itself.
@@ -19,7 +20,6 @@ set block [ord::get_db_block]
 lassign [::plan::die_size] die_width die_height
 lassign [::plan::slice_size] slice_width slice_height
 set row_halo 1.08
-set band 4.32
 
 proc region_group {block name box} {
   set region [odb::dbRegion_create $block $name]
@@ -32,7 +32,7 @@ proc region_group {block name box} {
 set banks {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[regexp {^u_group_memory\.u_banks\.g_bank\\?\[(\d+)\\?\]\.} $name -> bank]} {
+  if {[regexp {^u_group_memory\.u_banks\.g_(bank|lanes)\\?\[(\d+)\\?\]\.} $name -> kind bank]} {
     dict lappend banks [expr {$bank / 2}] $inst
   } elseif {[regexp {^u_group_memory\.u_banks\.u_bank(\d+)\.} $name -> bank]} {
     set sram_height [ord::dbu_to_microns [[$inst getMaster] getHeight]]
@@ -51,41 +51,63 @@ dict for {pair cells} $banks {
   utl::info FLW 987 "regions: [llength [lsort -unique $cells]] cells in the pin channel of SRAM pair $pair"
 }
 
-# lane request registers above the slice's north pins
-set master [::plan::slice_master]
-set height [$master getHeight]
-set pins_west 1e9
-set pins_east 0
-foreach mterm [$master getMTerms] {
-  foreach mpin [$mterm getMPins] {
-    foreach shape [$mpin getGeometry] {
-      if {[$shape yMax] == $height} {
-        set pins_west [expr {min($pins_west, [ord::dbu_to_microns [$shape xMin]])}]
-        set pins_east [expr {max($pins_east, [ord::dbu_to_microns [$shape xMax]])}]
-      }
+# lane columns above each slice
+# The registers that serve one lane stand in the lower part of the band
+# between the slice's north edge and the SRAMs, above the lane's pins: both
+# lane request registers, the return registers, the texture beat and the
+# export buffer with its output register, and the gates that feed each of
+# them alone. The slice's write data multiplexers join them. The crossbars
+# then run along the band, and only the export and texture data cross the
+# SRAMs, upright on M5 and M7. The upper part of the band stays free for the
+# crossbar gates. Columns up to the SRAMs pushed those gates into the gaps
+# between the pairs and doubled the overflow.
+set slice_lanes 4
+set lane_patterns {
+  {^u_group_memory\.u_lane_request(\d)\.}                 slice
+  {^u_group_memory\.second_address\\?\[(\d+)\\?\]}       13
+  {^u_group_memory\.second_data\\?\[(\d+)\\?\]}          32
+  {^u_group_memory\.u_return\.g_lane\\?\[(\d+)\\?\]\.}    1
+  {^u_sequencer\.u_texture\.beat_data\\?\[(\d+)\\?\]}     32
+  {^u_sequencer\.u_texture\.beat_select\\?\[(\d+)\\?\]}   1
+  {^u_sequencer\.u_export\.buffer\\?\[(\d+)\\?\]}         buffer
+  {^u_sequencer\.u_export\.exp_data\\?\[(\d+)\\?\]}       32
+  {^u_sequencer\.u_export\.beat_component\\?\[(\d+)\\?\]} 4
+}
+set columns {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  foreach {pattern bits} $lane_patterns {
+    if {![regexp $pattern $name -> index]} continue
+    switch $bits {
+      slice { set slice $index }
+      buffer { set slice [expr {$index % 512 / 32 / $slice_lanes}] }
+      default { set slice [expr {$index / $bits / $slice_lanes}] }
+    }
+    dict lappend columns $slice $inst
+    set data [$inst findITerm D]
+    if {$data ne "NULL"} { dict lappend columns $slice {*}[::plan::private_cone $data 2] }
+    break
+  }
+}
+foreach inst [$block getInsts] {
+  if {![regexp {^u_slice(\d)$} [$inst getName] -> slice]} continue
+  foreach iterm [$inst getITerms] {
+    if {[string match wr_data* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      dict lappend columns $slice {*}[::plan::private_cone $iterm 2]
     }
   }
 }
-for {set index 0} {$index < 4} {incr index} {
+dict for {index cells} $columns {
   set west [::plan::slice_x $index $die_width $slice_width]
   set bottom [expr {$slice_height + $row_halo}]
-  set group [region_group $block lane_request$index \
-    [list [expr {$west + $pins_west}] $bottom [expr {$west + $pins_east}] [expr {$bottom + $band}]]]
-  set count 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[string match u_group_memory.u_lane_request$index.* $name]} {
-      $group addInst $inst
-      incr count
-    } elseif {[regexp {^u_group_memory\.u_grant\.second_bank\\?\[(\d+)\\?\]} $name -> bit] && $bit / 64 == $index} {
-      $group addInst $inst
-      incr count
-    }
-  }
-  utl::info FLW 985 "regions: $count lane request cells above slice $index"
+  set group [region_group $block lane_column$index \
+    [list $west $bottom [expr {$west + $slice_width}] [expr {$bottom + $::plan::column_band}]]]
+  foreach cell [lsort -unique $cells] { $group addInst $cell }
+  utl::info FLW 985 "regions: [llength [lsort -unique $cells]] cells in the lane column band above slice $index"
 }
 
 # ALU valid gates at the foot of the nearest channel
+set master [::plan::slice_master]
 set channel [::plan::channel $die_width $slice_width]
 set feet {}
 # The ports are not placed yet, so the place comes from the slice's own pin.
