@@ -55,8 +55,9 @@ signoff-early: slice-place top-place
 	signoff run signoff/cavy_slice.toml --early $(SLICE_BUILD)/place/3_place.def --out $(BUILD)/signoff-early/cavy_slice
 	signoff run signoff/cavy_rf.toml --early $(TOP_BUILD)/place/3_place.def --out $(BUILD)/signoff-early/cavy_rf
 
-# both levels as far as the flow goes
-flow: kit slice-place top-place
+# both levels as far as the flow goes: the slice to GDS, the top to
+# global route while that overflows
+flow: kit slice-final top-grt
 
 # placed setup slack of each level, unless listed as pending
 check-placed-timing: slice-place top-place
@@ -66,11 +67,31 @@ check-placed-timing: slice-place top-place
 # An own check that fails passes CI only while signoff/pending lists its key.
 pending_ok = ( $(2) ) || { grep -q "^$(1)[[:space:]]" signoff/pending && echo "OPEN $(1): listed in signoff/pending"; }
 
-.PHONY: ci-equiv-top
+.PHONY: ci-equiv-top ci-equiv-slice check-routed test-check-routed
 ci-equiv-top:
-	@$(call pending_ok,equiv_top,$(MAKE) --no-print-directory equiv-top)
+	@$(call pending_ok,equiv_top,$(MAKE) --no-print-directory equiv-top CHECK_TOP_DB=$(TOP_BUILD)/grt/5_1_grt.odb)
+
+ci-equiv-slice:
+	@$(MAKE) --no-print-directory equiv-slice CHECK_SLICE_DB=$(SLICE_BUILD)/final/6_final.odb
+
+# router violations and slack of the routed slice, overflow of the top's
+# global route, each unless signoff/pending lists it
+check-routed: slice-final top-grt
+	@status=0; \
+	scripts/check_routed.sh cavy_slice drc $(SLICE_BUILD)/route/logs/5_2_route.json || status=1; \
+	scripts/check_routed.sh cavy_slice slack $(SLICE_BUILD)/final/reports/timing_summary.txt || status=1; \
+	scripts/check_routed.sh cavy_rf overflow $(TOP_BUILD)/grt/reports/grt_overflow.txt || status=1; \
+	exit $$status
+
+# bad inputs: each must fail, and a report without its figure cannot be read
+test-check-routed:
+	@for case in "drc routed_drc.json 1" "slack routed_timing_summary.txt 1" \
+	  "overflow routed_overflow.txt 1" "overflow routed_no_figures.txt 2"; do \
+	  set -- $$case; scripts/check_routed.sh cavy_slice $$1 tests/cases/$$2 tests/cases/no_pending; status=$$?; \
+	  if [ $$status -ne $$3 ]; then echo "FAIL test-check-routed: $$2 gave exit $$status, not $$3"; exit 1; fi; \
+	done; echo "PASS test-check-routed: every bad input fails"
 
 # what CI runs on every landing
 ci: SIGNOFF_CHECKS = lock,design,bench,mutants,coverage
-ci: kit signoff-function flow check-placed-timing signoff-early check-floorplan test-check-floorplan \
-  test-ir-sum equiv-slice ci-equiv-top
+ci: kit signoff-function flow check-placed-timing check-routed signoff-early check-floorplan \
+  test-check-floorplan test-ir-sum test-check-routed ci-equiv-slice ci-equiv-top
