@@ -155,3 +155,45 @@ later raised the cases R1 to R6 (second table).
      - medium
      - A row waiting ``DRAIN_LIMIT`` cycles holds its bank.
      - ``buffer_beat_wait_bound``; pipeline model
+
+The layout of the top raised two more faults of the plan, L1 and L2. Their
+fixes change the architecture, so they are proposals only: they have not had
+the review that such a change needs, and the specification does not hold
+them yet.
+
+.. list-table:: Faults found by layout, fixes proposed
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Proposed fix
+     - Covered by
+   * - L1
+     - A cut through a group memory SRAM leaves 1,673 horizontal tracks on
+       M2, M4 and M6, and 1,255 after the share kept for detailed routing.
+       The request and return crossbars alone put about 1,264 wires across
+       it, the whole strip about 1,640, and the flow lays 2,832. Global
+       route overflows by 765,303 tracks (runs top-fp-3, top-size-1).
+     - high
+     - The crossbars' long edges become nets of their own (one request bus
+       and a west and an east return word per lane) that run on M6 over the
+       slices, with repeaters only in the three channels, one hop a slice,
+       as for the L2 bus. No cycle changes if each hop of about 145 um meets
+       the cycle; if it does not, the load latency limit is at stake.
+     - top global route without overflow, the net-span report, slack of the
+       return and store data groups, bench load latency and operand rate
+   * - L2
+     - Every round sends each lane's store data across the strip although a
+       bank needs it only in its merge cycle: 544 of the 752 request wires at
+       a cut are store data and keep bits.
+     - medium
+     - Lanes send the low half of the store data with the address and the
+       high half in the next cycle; the bank reads the word in the second
+       cycle and writes it in the third. A store still holds its bank for
+       two cycles and completes one cycle later; loads keep 9 cycles. 256
+       fewer wires at every cut.
+     - ``gm_back_to_back_conflicts``, a store then a load of one dword in
+       consecutive words, two lanes of one store on one dword, the net-span
+       count of the request crossbar

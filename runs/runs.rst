@@ -395,3 +395,14 @@ router's. Area is standard-cell area without taps and fill.
      - 765,303
      - not run
      - 15,566
+   * - top-size-1
+     - 2026-12-21
+     - RTL of 4f2d637, synthesis with the hierarchy kept (scratch)
+     - top
+     - synthesis (count only)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 10,080 (synthesized, 66,946 cells)
