@@ -107,7 +107,7 @@ proc check::clock_domain {flop} {
     set master [[$source getMaster] getName]
     if {[regexp {^ICG} $master]} {
       set input [$source findITerm CLK]
-    } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+    } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
       set input [$source findITerm A]
       if {[string match INV* $master]} { set inverted [expr {!$inverted}] }
     } else {
@@ -137,7 +137,7 @@ proc check::scan_loads {net} {
       set inst [$iterm getInst]
       if {[[$iterm getMTerm] getName] eq "SI"} {
         lappend inputs $inst
-      } elseif {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+      } elseif {[regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} {
         foreach out [$inst getITerms] {
           if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend nets [$out getNet] }
         }
@@ -159,7 +159,7 @@ proc check::reaches_block {net} {
       if {![$iterm isInputSignal]} continue
       set master [[$iterm getInst] getMaster]
       if {[$master isBlock]} { return 1 }
-      if {![regexp {^(BUF|HB|INV)} [$master getName]]} continue
+      if {![regexp {^(BUF|HB|INV|CKINV)} [$master getName]]} continue
       foreach out [[$iterm getInst] getITerms] {
         if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend nets [$out getNet] }
       }
