@@ -49,13 +49,13 @@ set_input_delay {*}$outside -min 0 $command_inputs
 
 # write register, from the return crossbar or the texture port
 set write_inputs [get_ports {wr_load wr_data[*]}]
-set_input_delay {*}$outside -max 500 $write_inputs
+set_input_delay {*}$outside -max 440 $write_inputs
 set_input_delay {*}$outside -min 0 $write_inputs
 
 # group memory request rows
 # They leave the SRAM outputs unregistered and are caught just above the slice.
 set gm_outputs [get_ports {gm_req_addr[*] gm_req_data[*]}]
-set_output_delay {*}$outside -max 180 $gm_outputs
+set_output_delay {*}$outside -max 140 $gm_outputs
 set_output_delay {*}$outside -min 0 $gm_outputs
 
 # export rows to the top's export buffer
@@ -74,10 +74,13 @@ set_input_delay {*}$outside -max 300 [get_ports scan_en]
 set_input_delay {*}$outside -min 0 [get_ports scan_en]
 
 # scan_en changes only between the shift and the capture of a scan test,
-# which the 100 MHz tester clock paces, and never in functional operation.
-# Its paths get two core cycles for setup, hold stays at the same edge. The
-# tree clocks the clock gates about 200 ps before their registers, and
-# their test enables missed a single cycle by up to 60 ps.
+# and never in functional operation, where it is held at 0. The tester
+# changes it at the start of a 100 MHz cycle and pulses the clock 5 ns
+# later, so at least 5 ns (six core periods) pass before any edge that
+# samples the new value, and two core cycles for setup are safe. Hold stays
+# at the same edge. The tree clocks the clock gates about 200 ps before
+# their registers, and their test enables missed a single cycle by up to
+# 60 ps.
 set_multicycle_path -setup 2 -from [get_ports scan_en]
 set_multicycle_path -hold 1 -from [get_ports scan_en]
 set_output_delay {*}$outside -max 400 [get_ports {scan_out[*]}]

@@ -137,15 +137,20 @@ and adds the slice's origin, which must lie on a 0.288 um grid.
 Slice port budgets
 ~~~~~~~~~~~~~~~~~~
 
-Every port delay counts from the mean clock arrival at the slice's
-registers (``at_mean_arrival``), and the slice keeps what is left of the
-740 ps period after the top's share and 22 ps of uncertainty. The top's
-share comes from its own paths, timed at SS with 5% derate:
+Every port delay counts from the mean clock arrival at the slice's registers
+(``at_mean_arrival``), and the slice keeps what is left of the 740 ps period
+after the top's share and 22 ps of uncertainty. The top's share comes from
+its own paths, timed at SS with 5% derate:
 
 - a register's clock to output is 88 ps (DFFHQNx2),
 - a repeated wire on M6 and M7 costs about 0.6 ps/um (BUFx8 every 150 um,
   65 ps for the buffer and 20 ps for the wire),
 - about 30 ps is kept for the skew between the top's tree and the slice's.
+
+The write register and group memory rows were first budgeted as if their
+top registers stood anywhere in the top. They stand in the strip right
+above each slice, as the top's placement of run top-fp-3 shows, so their
+shares were cut to what those paths take (see below the table).
 
 .. list-table::
    :header-rows: 1
@@ -167,19 +172,22 @@ share comes from its own paths, timed at SS with 5% derate:
      - 450 ps in
      - 268 ps
    * - ``wr_load``, ``wr_data``
-     - group memory output register, return crossbar (four mux levels, 80
-       ps) and up to 430 um, or the texture port (370 ps outside) and its
-       select
-     - 460 ps
-     - 500 ps in
-     - 218 ps
+     - ``wr_load``: the return crossbar's row request register, its select
+       (two gates, 75 ps) and 361 um to the farthest slice pin: 88 + 75 +
+       217 + skew 30. ``wr_data``: the texture beat select or the return
+       lane register in the strip and the crossbar's levels, 232 to 328 ps
+       at placement, + skew 30
+     - 410 ps
+     - 440 ps in
+     - 278 ps
    * - ``gm_req_addr``, ``gm_req_data``
-     - wire to the lane request register above the slice, its setup and
-       skew
-     - about 100 ps
-     - 180 ps out
-     - 538 ps, for the SRAM read (240 ps with its 10% derate) and the bank
-       select
+     - wire to the lane request register in the strip above the slice (31
+       to 93 ps with its setup over slice 0), the register's setup of about
+       50 ps, and skew 30
+     - 110 ps
+     - 140 ps out
+     - 578 ps, for the SRAM read (240 ps with its 10% derate), the bank
+       select and up to 170 um of wire to the north edge
    * - ``exp_rd_data``
      - up to 430 um to the export buffer, its select and setup, and skew
      - 330 ps
@@ -204,13 +212,56 @@ share comes from its own paths, timed at SS with 5% derate:
 All inputs have a minimum delay of 0. In mode ``shift`` every port has 3 ns
 either way, with ``scan_en`` and ``test_mode`` held at 1 by case analysis.
 
-The budget of ``wr_load`` is short once the tree is built. The port drives
-the enable of the write register's clock gate, whose latch the tree clocks
-183 ps before the mean arrival at the registers, so of the 218 ps that the
-slice keeps only about 35 ps reach the latch, and the routed slice misses
-by 41 ps (run slice-rtl-2). A later gate clock would move the 128 write
-registers too, whose ``wr_data`` inputs hold by only 5 ps at FF. The top's
-share has to come down to about 415 ps.
+With the first split (500 ps in for the write register, 180 ps out for the
+request rows) the routed slice missed at both (run slice-route-3).
+``wr_load`` drives the enable of the write register's clock gate, whose
+latch the tree clocks about 185 ps before the mean arrival, so of the 218 ps
+that the slice kept only about 35 ps reached the latch, and it missed by 41
+ps. The request rows come unregistered from the SRAM outputs of the lowest
+banks, 167 um from the north edge, and missed by 27 ps. The top's placement
+of run top-fp-3 (ideal clocks, placement parasitics) gives these figures
+for the paths behind the two budgets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path at the top
+     - Slice 0
+     - Slice 1
+     - Slice 2
+     - Slice 3
+   * - register to ``wr_data`` pin, worst
+     - 310 ps
+     - 318 ps
+     - 328 ps
+     - 307 ps
+   * - register to ``wr_load`` pin
+     - 297 ps
+     - 318 ps
+     - 464 ps
+     - 631 ps
+   * - ``gm_req`` pin to request register, with setup, worst
+     - 93 ps
+     - 166 ps
+     - 126 ps
+     - 111 ps
+   * - ``gm_req`` bits over 110 ps
+     - 0 of 256
+     - 21 of 256
+     - 3 of 256
+     - 1 of 256
+
+The ``wr_data`` paths fit the new share with 80 ps to spare. The others
+are what the top must still meet:
+
+- ``wr_load`` must reach every slice within 410 ps of the top's clock edge.
+  One register feeds all four slices, and at placement its net to slices 2
+  and 3 is a chain of eleven small buffers. A repeated wire on M6 and M7, as
+  in the derivation, or a copy of the register for each slice, meets it.
+- Every ``gm_req`` bit must reach its lane request register within 110 ps
+  including that register's setup, so with about 60 ps of wire, about 100
+  um. The 25 bits over it at placement got two buffers each from the
+  repair, where their registers were placed away from the pins.
 
 Power grid
 ~~~~~~~~~~
@@ -221,7 +272,8 @@ straps, 0.12 um wide and 0.072 um apart, run north to south on M5 every
 straps also cross the SRAMs, whose supply pins are M4 rails, and a macro
 grid joins them there. The strap offset of 1.5 um keeps every strap clear of
 the SRAM column edges, where a via would not fit. The top joins the straps
-from M6. The static drop is judged at 1% for the slice.
+with via stacks from its M8 straps, which cross the slice every 5.68 or
+5.76 um for each rail, so each strap is fed at 39 heights. The static drop is judged at 1% for the slice.
 
 Scan
 ~~~~
@@ -250,13 +302,25 @@ The slice has one domain, ``clk_core``, and 12,672 flops, so each of its 16
 chains holds 792 flops. The clock gates are the RTL's ICG cells, with their
 test enable on ``scan_en``.
 
-``scan_en`` is timed in mode func over two core cycles. It changes only
-between the shift and the capture of a scan test, which the 100 MHz tester
-clock paces, and the tree clocks the clock gates about 200 ps before their
-registers, so over a single cycle their test enables missed by up to 60 ps
-(run slice-rtl-2). Timing-driven placement already buffers ``scan_en``, and
-the stitch script builds a tree of its own only where that has not
-happened.
+``scan_en`` is timed in mode func over two core cycles, because the tree
+clocks the clock gates about 200 ps before their registers, and over a
+single cycle their test enables missed by up to 60 ps (run slice-rtl-2).
+Timing-driven placement already buffers ``scan_en``, and the stitch script
+builds a tree of its own only where that has not happened.
+
+The multicycle path rests on the scan protocol, not on a testbench
+assertion. Our scan shift testbench holds ``scan_en`` at 1 from before the
+first clock edge to the end, and the functional testbench holds it at 0, so
+an assertion on its changes would never be exercised. The argument is
+short. In functional operation ``scan_en`` is held at 0 and never changes.
+In a scan test it changes only between the last shift and the capture, and
+the test program applies it, like every other input, at the start of a 100
+MHz tester cycle, with the clock rising 5 ns later (as the scan shift
+testbench applies ``scan_in``). A new value of ``scan_en`` therefore has at
+least 5 ns, more than six core periods, before the first clock edge that
+samples it, and two periods (1,480 ps) is a safe bound. A test program that
+changes ``scan_en`` less than 1.48 ns before a ``clk_core`` edge breaks
+this, so the rule belongs to the test program's timing set.
 
 Placement
 ~~~~~~~~~
@@ -396,18 +460,37 @@ Clock tree
 
 The tree is built with clock wires estimated on M5, LVT buffers from BUFx4
 to BUFx12 and a skew limit of 25 ps (``flow/slice/cts.tcl``). The eight
-SRAM clock pins are taken off the tree before it is built and hung on the
-leaf net of the nearest register afterwards, so that each SRAM is clocked
-with the registers around it. Only a leaf that traces back through buffers
-alone to ``clk_core`` is taken. The tree buffers the branches behind the
-clock gates too, and an SRAM hung on such a leaf is clocked only while that
-gate is open. That happened in every run from slice-grt-1 to slice-route-2,
-where only the equivalence check and the gate-level simulation of the final
-netlist showed it. The SDC is then read again against the tree, and setup
-and hold are repaired with 5 ps of hold margin and 10 ps more at the SRAM
-inputs (``flow/slice/cts_repair.tcl``). The tree has a latency of 433 to
-454 ps and 21 ps of skew (run slice-route-3). The clock gates sit about 200
-ps earlier in the tree than their registers, so their enables and test
+SRAM clock pins are taken off the tree before it is built and joined to it
+afterwards, each through a BUFx8 of its own that stands beside the SRAM's
+clock pin. The buffer is fed from the net that feeds the leaf buffer of the
+nearest register, so each SRAM is clocked at the depth of the registers
+around it. Only a leaf that traces back through buffers alone to
+``clk_core`` is taken. The tree buffers the branches behind the clock gates
+too, and an SRAM hung on such a leaf is clocked only while that gate is
+open. That happened in every run from slice-grt-1 to slice-route-2, where
+only the equivalence check and the gate-level simulation of the final
+netlist showed it.
+
+Up to run slice-route-3 the SRAM clock pin was put on the leaf net itself.
+The leaf buffers are BUFx4s sized for a few registers close by, and with an
+SRAM 15 to 53 um away on the same net (two SRAMs on opposite columns, in
+one case) their registers were clocked up to 82 ps after the mean arrival,
+with a clock slew of 179 ps at TT. Sign-off failed port skew and clock slew
+on 73 pins, for example ``u_banks.g_bank[2].read_pending`` on the leaf that
+clocked both SRAMs of bank y.
+
+With its own buffer beside each SRAM, sign-off finds every clock pin within
+the slew limit of 60 ps at TT, and the port registers within 37 ps of the
+mean arrival at TT and FF (run slice-close-1). At SS, 14 of the 12,672 port
+registers still arrive up to 42.3 ps after the mean, the worst being
+``u_buffer.g_bank[1].g_entry[0].u_entry.data_out[16]`` in the write
+buffer, behind its entry's clock gate.
+
+The SDC is then read again against the tree, and setup and hold are
+repaired with 5 ps of hold margin and 10 ps more at the SRAM inputs
+(``flow/slice/cts_repair.tcl``). The tree has a latency of 356 to 373 ps
+and 17 ps of skew (run slice-close-1). The clock gates sit about 220 ps
+earlier in the tree than their registers, so their enables and test
 enables have that much less time.
 
 Routing
@@ -474,36 +557,53 @@ Timing
 
 ``make slice-eco`` repairs the routed database in one round of the
 incremental flow (``flow/slice/eco.tcl``): timing at both corners on
-extracted parasitics, the fillers taken out, ``repair_design``, setup
-repair, hold repair with the extra SRAM margin, legalizing, incremental
-global route and a detailed route of the changed nets, then the fillers
-again. Note that extracted parasitics reach the timer only through a SPEF
-that is written and read back, for each corner, which the report and view
-scripts do too.
+extracted parasitics, the fillers taken out, a buffer on every SRAM output
+net routed longer than 150 um, ``repair_design``, setup repair, hold repair
+with the extra margins below, legalizing, incremental global route and a
+detailed route of the changed nets, then the fillers again. Note that
+extracted parasitics reach the timer only through a SPEF that is written
+and read back, for each corner, which the report and view scripts do too.
 
-Sign-off of the routed slice (run slice-route-3) finds every internal path
-met at every corner. What misses lies at three ports, all at the budgets of
-"Slice port budgets":
+The SRAM outputs drive weakly, and the router takes some of their nets far
+around the congestion at the inner edges of the SRAM columns. In run
+slice-close-1 the net from ``rd_out[33]`` of bank w (lanes 2 and 3) ran 370
+um for a span of about 150 um and cost 280 ps of wire, and the request row
+it feeds missed by 103 ps in the ECO. The repair neither buffers such a net
+nor moves its route, so the ECO puts a buffer at the SRAM pin of each one
+(129 nets in that run), and the incremental route then takes the two short
+pieces. That took the ECO's worst setup slack from -95.8 to -18.5 ps and
+its total from -1,716 to -326 ps.
+
+The ECO sees both corners in one session, and hold at the ``wr_data`` pins
+reads about 11 ps better there than at sign-off, which times one corner a
+session. In run slice-route-3 the ECO passed them and sign-off found them
+5.8 ps short at FF. The ECO therefore repairs hold with 20 ps less minimum
+delay on ``wr_data`` (and 10 ps more uncertainty at the SRAM clock pins, as
+the tree stage does), and puts the constraints back before it writes the
+database.
+
+Sign-off of the final slice (run slice-close-1) meets setup and hold in
+both modes at every corner, with the budgets of "Slice port budgets":
 
 .. list-table::
    :header-rows: 1
 
-   * - Path
-     - Sign-off slack
-     - Cause
-   * - ``wr_load`` to the write register's clock gate
-     - -40.6 ps at SS (3 ends)
-     - the gate is clocked about 185 ps before the mean arrival
-   * - ``gm_req_addr``, ``gm_req_data`` from the lowest SRAMs
-     - -26.8 ps at SS (8 ends)
-     - SRAM read, bank select and 167 um of wire within 540 ps
-   * - ``wr_data`` into the write register
-     - -5.8 ps hold at FF (55 ends)
-     - 500 ps of input delay leave a window a few ps too small
+   * - Corner
+     - Worst setup slack
+     - Worst hold slack
+   * - SS
+     - +5.8 ps (``cmd_word[167]`` into the command register)
+     - +19.8 ps
+   * - TT
+     - +55.5 ps
+     - +12.5 ps
+   * - FF
+     - +81.2 ps
+     - +7.0 ps
 
-The ECO sees both corners in one session, and there the fast corner's port
-delays count from the slow corner's mean arrival, so the ``wr_data`` hold
-miss does not show in it. Sign-off times one corner a session.
+The flow's own report of the final database still reads -25.2 ps at SS on
+four ends (``gm_req_data[70]`` and ``gm_req_addr[70]`` from bank z, lanes
+2 and 3, and two SRAM write inputs).
 
 Final database and views
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -530,24 +630,19 @@ Static IR drop
 ~~~~~~~~~~~~~~
 
 The slice is fed only where the top's via stacks land on its M5 straps.
-The top's M8 straps run east to west 40 um apart for each rail, VSS at
-9.2 um and VDD at 29.2 um from the die's south edge, where the slices
-stand, so each of the 25 VDD straps is fed at five heights and each of the
-25 VSS straps at six. The feed points are listed in the sign-off
-configuration as ``[power] sources``.
-
-Sign-off's IR check, with the workload's activity (75.0 mW), finds a worst
-static drop of 3.39% on VDD (23.7 mV at a clock buffer at the north edge,
-33 um above the highest VDD feed) and 2.03% on VSS (at an SRAM of bank y),
-against the slice's share of 1% (run slice-route-3).
+Over the slices the top runs M8 straps of each rail every 5.68 or 5.76 um
+(seven in every 40 um, the die's own strap among them), VSS from 3.52 um
+and VDD from 6.32 um above the slice's south edge, so each of the 25 VDD
+and 25 VSS straps is fed at 39 heights, 975 points a rail. The feed points
+are listed in the sign-off configuration as ``[power] sources``.
 
 ``make slice-ir`` estimates the drop in the flow from the same points
 (``flow/slice/ir.tcl``), at TT with the timer's default activities and each
-SRAM's 3 mW on its own instance. It reads higher than sign-off (84 mW,
-12.7% on VDD and 4.5% on VSS, worst at the SRAMs of bank x), but it shows
-what sets the drop. The slice's own grid is not the cause: the 0.12 um M5
-straps carry the current up to 20 um to the nearest feed of their rail, and
-that distance decides.
+SRAM's 3 mW on its own instance. It reads higher than sign-off, which takes
+the workload's activity, but it shows what sets the drop. The slice's own
+grid carries the current along the 0.12 um M5 straps to the nearest feed of
+their rail, and with feeds only where the die's M8 straps cross, every 40 um
+for each rail, that distance decided (run slice-route-3).
 
 .. list-table:: Estimated worst drop by spacing of the feeds along each strap
    :header-rows: 1
@@ -555,7 +650,7 @@ that distance decides.
    * - Feeds of a rail
      - VDD
      - VSS
-   * - every 40 um (the top's M8 straps)
+   * - every 40 um (the die's M8 straps, run slice-route-3)
      - 12.7%
      - 4.5%
    * - every 10 um
@@ -564,7 +659,18 @@ that distance decides.
    * - every 5.4 um
      - 0.77%
      - 0.87%
+   * - every 5.68 or 5.76 um (the top's straps, run slice-close-1)
+     - 1.15%
+     - 1.13%
 
-So the top has to join the slice's straps much more often than its M8
-straps do, for example with straps on M6 over the slices every 5 to 10 um
-for each rail, to bring the slice within its share.
+With the top's straps the estimate's worst points lie at the east ends of
+the rows beside the east SRAM column (115.9 um, 76 um). The rows stop 2.16
+um short of the column, and the slice's last VDD strap (116.2 um) lies
+beyond their ends, so those row ends are fed over their M1 and M2 rails from
+the strap 5.4 um further west.
+
+Sign-off's IR check, with the workload's activity, finds a worst static
+drop of 0.68% on VDD (4.77 mV at an input buffer on the south edge) and
+0.65% on VSS (at the clock buffer of an SRAM of bank x), within the slice's
+share of 1% (run slice-close-1). With the die's M8 straps alone it had found
+3.39% and 2.03% (run slice-route-3).

@@ -234,6 +234,9 @@ Power grid
    * - M8, M9
      - straps over the whole die, the supply pins
      - 1.6 um, VDD and VSS alternating every 20 um
+   * - M8
+     - more straps over the slices, six of each rail between the die's
+     - 0.4 um, each rail every 5.68 or 5.76 um
 
 Each rail's M8 and M9 straps lie 40 um apart, the pitch of the chip grid's
 feed points. Via stacks join M8 to the top's M5 straps and to the slices' M5
@@ -261,9 +264,35 @@ sources:
      - 9.2 + 40j, j = 0 to 6
 
 Every shape of both rails is connected (``check_power_grid`` on the
-clock-tree database of run top-cts-2). Each slice is fed by 125 stacks a
-rail, where its 25 pairs of M5 straps cross the five M8 rows of each rail
-over it.
+clock-tree database of run top-cts-2, and on the floorplan of run top-pdn-2
+with the straps over the slices, whose floorplan check also passes).
+
+The slices need far more feeds than the die's M8 straps give. A slice
+carries its supplies on 0.12 um M5 straps, and fed only where the die's M8
+rows cross them, every 40 um for each rail, the slice alone dropped 3.4% on
+VDD against its share of 1% (run slice-route-3). Its own estimate falls
+to about 1% once each strap is fed every 5 to 6 um ("Static IR drop" in
+the slice's implementation notes). So over each slice the grid adds, for
+each rail, six M8 straps between the die's own, one every 40/7 um (5.68 or
+5.76 um on the M8 grid), and a via stack joins every slice strap to every
+M8 strap of its rail. Each slice is then fed by 975 stacks a rail (25
+straps at 39 heights, the lowest at 3.52 um for VSS and 6.32 um for VDD),
+and the sign-off configuration of the slice lists them as its feed points.
+Fed there, the slice's sign-off drop is 0.68% on VDD and 0.65% on VSS (run
+slice-close-1). The top's own drop with these straps has not been
+estimated.
+
+We use M8 and not M6 for these straps. M6 runs east to west like M8, so
+M6 straps would reach the die's M8 only through M7 straps, and those would
+again carry the current up to 20 um between the die's M8 rows, as the
+slice's M5 straps did. M8 carries no signal, and the extra straps cost only their via stacks on M6
+and M7. They are 0.4 um wide, which keeps each stack to 0.12 by 0.4 um.
+Over a slice the supply shapes then touch 22.6% of the M6 tracks (8.1%
+before) and 4.7% of the M7 tracks (unchanged), each at a stack every 5.4
+um along the track. The grid over a slice replaces the die's M8 there, so
+it repeats the die's 1.6 um straps at their places. Those straps stop at
+the slice's halo and resume in the channels, and the M9 straps over the
+slices join the pieces.
 
 The static drop has not been judged by sign-off, which needs the routed
 layout. Our own estimate with the layout tool's analysis, at the feed points

@@ -406,3 +406,14 @@ router's. Area is standard-cell area without taps and fill.
      - not run
      - not run
      - 10,080 (synthesized, 66,946 cells)
+   * - slice-close-1
+     - 2026-12-22
+     - 4f2d637 with the new port budgets, SRAM clock and output buffers, feeds every 5.7 um
+     - slice
+     - final, views and IR
+     - +5.8 (sign-off; flow -25.2)
+     - -169.6
+     - +7.0 FF
+     - 325
+     - 0
+     - 13,521

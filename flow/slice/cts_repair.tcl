@@ -1,11 +1,14 @@
 # After the clock tree: SRAM clocks, port budgets, setup and hold repair
 
 # SRAM clock pins onto the register tree
-# Each SRAM takes the leaf net of the nearest register that the ungated tree
-# clocks, so it is clocked with the registers around it. The tree also
-# buffers the branches behind the clock gates, so each leaf is traced back
-# through its buffers to the clock port, and a leaf behind a gate is
-# refused: an SRAM on it would be clocked only while the gate is open.
+# Each SRAM gets a buffer of its own, fed from the net that feeds the leaf
+# buffer of the nearest register that the ungated tree clocks, so the SRAM
+# sits at the depth of the registers around it. Hung on the leaf net itself,
+# an SRAM 15 to 53 um away slowed the leaf so much that its registers were
+# clocked 80 ps late with 180 ps of slew. The tree also buffers the branches
+# behind the clock gates, so each leaf is traced back through its buffers to
+# the clock port, and a leaf behind a gate is refused: an SRAM on it would
+# be clocked only while the gate is open.
 proc ungated_leaf {net} {
   for {set depth 0} {$depth < 64} {incr depth} {
     if {[llength [$net getBTerms]]} { return 1 }
@@ -37,6 +40,8 @@ foreach inst [$block getInsts] {
 if {![llength $leaves]} {
   utl::error FLW 963 "cts: no register is clocked by the ungated tree"
 }
+set sram_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set sram_index 0
 foreach {name clock} $::cavy_sram_clocks {
   set inst [$block findInst $name]
   set iterm [$inst findITerm clk]
@@ -53,10 +58,31 @@ foreach {name clock} $::cavy_sram_clocks {
       set best $net
     }
   }
-  $iterm connect $best
-  utl::info FLW 962 [format "cts: %s clk on %s, %.1f um from its nearest register" \
-    $name [$best getName] [ord::dbu_to_microns $best_distance]]
+  set leaf_buffer [[$best getFirstOutput] getInst]
+  set feed [[$leaf_buffer findITerm A] getNet]
+
+  # The buffer stands just outside the SRAM's halo, level with its pin.
+  incr sram_index
+  set buffer_name "clkbuf_sram_$sram_index"
+  set buffer [odb::dbInst_create $block $sram_buffer $buffer_name]
+  set driven [odb::dbNet_create $block "clknet_sram_$sram_index"]
+  $driven setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $driven
+  $iterm connect $driven
+  set halo [ord::microns_to_dbu 3.24]
+  if {$px > [[$inst getBBox] xCenter]} {
+    set bx [expr {$px + $halo}]
+  } else {
+    set bx [expr {$px - $halo - [$sram_buffer getWidth]}]
+  }
+  $buffer setLocation $bx [expr {$py - [$sram_buffer getHeight]}]
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 962 [format "cts: %s clk on %s from %s, beside %s %.1f um away" \
+    $name $buffer_name [$feed getName] [$leaf_buffer getName] [ord::dbu_to_microns $best_distance]]
 }
+detailed_placement
+global_connect
 
 # port budgets against the tree
 set ::clock_tree_built 1

@@ -49,13 +49,48 @@ report_worst_slack -min -digits 1
 remove_fillers
 set sram_clocks [get_pins -of_objects [get_cells -filter "ref_name == fakeram_256x64"] -filter "name == clk"]
 set_clock_uncertainty -hold [expr {8 + $::env(CAVY_SRAM_HOLD_MARGIN)}] $sram_clocks
+
+# The write registers take wr_data straight from the pins, and here their
+# hold reads about 11 ps better at the fast corner than at sign-off (see
+# the port delays above). The pins get 20 ps less minimum delay for the
+# repair, so that it puts in the buffers that sign-off asks for.
+set write_inputs [get_ports wr_data*]
+set outside [at_mean_arrival clk_core]
+set_input_delay {*}$outside -min -20 $write_inputs
 set_routing_layers -signal M2-M5 -clock M4-M5
 set_global_routing_layer_adjustment M2-M5 0.25
 global_route -start_incremental
+# SRAM read outputs
+# The SRAM outputs drive weakly, and the router took some of their nets far
+# around the congestion at the column edges (370 um for a span of 150), so
+# their paths to the north edge and to the lanes failed after routing. Each
+# output net routed longer than 150 um gets a buffer at its pin, which the
+# repair does not add by itself.
+set block [ord::get_db_block]
+set output_buffer [get_lib_cells */BUFx6f_ASAP7_75t_SL]
+set buffered 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [ord::dbu_to_microns [$wire getLength]] < 150} continue
+    set box [$iterm getBBox]
+    set location [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]]
+    insert_buffer -buffer_cell $output_buffer -net [get_nets [$net getName]] -location $location \
+      -buffer_name sram_out -net_name sram_out
+    incr buffered
+  }
+}
+puts "eco: $buffered SRAM outputs buffered"
+
 repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 unset_clock_uncertainty -hold $sram_clocks
+set_input_delay {*}$outside -min 0 $write_inputs
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

@@ -28,8 +28,27 @@ add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.114
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # slices
+# Each rail gets seven M8 straps in every 40 um over the slices, one every
+# 40/7 um, so that every M5 strap of a slice is fed about every 5.7 um. The
+# slice's straps are too thin to carry its current 20 um to the next strap
+# of the die grid. The grid over a slice replaces the die's M8 there, so its
+# first strap of each rail lies where the die's strap runs, at the die's
+# width, and joins M9 as the die's do. The others are 0.4 um wide, so that
+# their via stacks take few M6 and M7 tracks.
 define_pdn_grid -name slices -macro -cells cavy_slice -halo 1.08 -voltage_domains CORE
+add_pdn_stripe -grid slices -layer M8 -width 1.6 -pitch 40 -offset 9.2 -nets VSS
+add_pdn_stripe -grid slices -layer M8 -width 1.6 -pitch 40 -offset 29.2 -nets VDD
+# A strap repeats only upwards from its offset, so each offset is taken
+# modulo 40 um, or the lowest 29 um of a slice would have no VDD strap.
+for {set k 1} {$k < 7} {incr k} {
+  set step [expr {round($k * 40.0 / 7 / 0.08) * 0.08}]
+  foreach {net first} {VSS 9.2 VDD 29.2} {
+    set offset [expr {fmod($first + $step, 40.0)}]
+    add_pdn_stripe -grid slices -layer M8 -width 0.4 -pitch 40 -offset $offset -nets $net
+  }
+}
 add_pdn_connect -grid slices -layers {M5 M8} -cut_pitch 0.114
+add_pdn_connect -grid slices -layers {M8 M9} -cut_pitch 0.114
 
 # group memory SRAMs
 define_pdn_grid -name sram -macro -cells fakeram_256x64 -halo 1.08 -voltage_domains CORE
