@@ -99,7 +99,7 @@ Regions hold the logic that belongs beside one macro or one lane:
      - pin channel of SRAM pair k
      - the gates that drive the two banks' SRAM pins
    * - ``lane_columnS``
-     - the lowest 7.56 um of the band above slice s, over the slice's width
+     - the lowest 8.64 um of the band above slice s, over the slice's width
      - both lane request registers, the return registers, the texture beat,
        the export buffer and export data registers of the slice's four
        lanes, the gates that feed each of them alone, and the write data
@@ -134,11 +134,13 @@ grants, the return registers at the west end beside the write merge, and
 nearly half of the export buffer over the first 150 um, and each of these
 then crossed the strip (run top-span-1). The lane request registers take
 the group memory rows, which leave the slices unregistered with a budget of
-180 ps. With the second request register above its lane too, the request
+140 ps. With the second request register above its lane too, the request
 crossbar is a broadcast of each lane's 45 bits from above the lane to the
 16 banks, which puts 720 wires across any cut of the strip, whatever the
-place of the cut. The columns fill about 83% of their 7.56 um. The upper
-3.2 um of the band is left to the crossbar gates: columns up to the SRAMs
+place of the cut. The columns were 7.56 um deep at first (about 83% full);
+with the routed slice's views and the slice's tighter port budgets the
+placement no longer fitted them (2,224 sites short), so they are now 8.64 um
+deep (run top-int-1). The upper 2.1 um of the band is left to the crossbar gates: columns up to the SRAMs
 pushed those gates into the gaps between the pairs and doubled the overflow
 (run top-fp-2).
 

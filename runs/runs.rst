@@ -417,3 +417,14 @@ router's. Area is standard-cell area without taps and fill.
      - 325
      - 0
      - 13,521
+   * - top-int-1
+     - 2026-12-22
+     - 00042f5 with 8.64 um lane columns
+     - top
+     - global route
+     - -1,365.0 (placed -893.2)
+     - -2,493,124
+     - -59.9 after the tree, -256.3 SS at global route
+     - 1,822,207
+     - not run
+     - 16,343

@@ -16,7 +16,7 @@ namespace eval ::plan {
   variable sequencer_room 120.0
   variable pair_channel 6.0
   variable north_band 3.24
-  variable column_band 7.56
+  variable column_band 8.64
 
   # The foot of each channel is kept for the gates of the ALU valid bits.
   variable channel_foot 6.48
