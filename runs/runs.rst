@@ -428,3 +428,14 @@ router's. Area is standard-cell area without taps and fill.
      - 1,822,207
      - not run
      - 16,343
+   * - slice-signoff-1
+     - 2026-12-22
+     - 00042f5, the database of slice-close-1
+     - slice
+     - whole sign-off run (SIGNOFF OPEN)
+     - +5.8
+     - 0
+     - +7.0
+     - 325
+     - 0
+     - 13,521
