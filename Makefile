@@ -5,6 +5,11 @@ CAVY_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 BUILD := $(CAVY_ROOT)/build
 THREADS ?= 4
 
+# Stages share their build folders, and the flow's own make takes its steps
+# in the order given, so every target runs one at a time, also under -j.
+.NOTPARALLEL:
+override MAKEFLAGS := $(filter-out -j% --jobserver%,$(MAKEFLAGS)) -j1
+
 include $(CAVY_ROOT)/flow/slice.mk
 include $(CAVY_ROOT)/flow/top.mk
 -include $(CAVY_ROOT)/flow/checks.mk
