@@ -22,7 +22,7 @@ BENCH_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('d
 SRAM_MODEL := tb/kit_ram_model.sv
 CELL_MODELS := tb/kit_cell_models.sv
 
-.PHONY: help kit lint bench model signoff-function signoff-early flow check-placed-timing ci signoff
+.PHONY: help kit lint bench model signoff-function signoff-early flow check-placed-timing ci ci-flow signoff
 
 help:
 	@echo "targets: kit lint bench xcheck model flow signoff-function signoff-early ci signoff"
@@ -97,6 +97,15 @@ test-check-routed:
 	done; echo "PASS test-check-routed: every bad input fails"
 
 # what CI runs on every landing
-ci: SIGNOFF_CHECKS = lock,design,bench,mutants,coverage
-ci: kit signoff-function flow check-placed-timing check-routed signoff-early check-floorplan \
+# The checks of the sources share no build folder with the flow, so they run
+# beside it in a make of their own, and their output follows the flow's.
+ci: kit
+	@mkdir -p $(BUILD)
+	@$(MAKE) --no-print-directory signoff-function SIGNOFF_CHECKS=lock,design,bench,mutants,coverage \
+	  > $(BUILD)/ci-function.log 2>&1 & function=$$!; \
+	$(MAKE) --no-print-directory ci-flow; status=$$?; \
+	wait $$function || status=1; \
+	cat $(BUILD)/ci-function.log; exit $$status
+
+ci-flow: flow check-placed-timing check-routed signoff-early check-floorplan \
   test-check-floorplan test-ir-sum test-check-routed ci-equiv-slice ci-equiv-top
