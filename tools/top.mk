@@ -6,3 +6,8 @@
 # SYNTH_BLOCK and SYNTH_BLOCK_LIB.
 SYNTH_TOP_RUN = $(GATESYN) $(TOOLS_DIR)/synth_top.tcl
 SYNTH_TOP_NETLIST = $(SYNTH_OUT)/$(SYNTH_TOP).v
+
+# place and route at the top
+# flow/top/prepare.tcl sources the repair settings of the layout tool.
+TOP_REPAIR_TCL := $(TOOLS_DIR)/top_repair.tcl
+TOP_PNR_FLOW = $(PNR_FLOW) TOP_REPAIR_TCL=$(TOP_REPAIR_TCL)
