@@ -17,12 +17,12 @@ TOP_RTL := $(CAVY_ROOT)/rtl/common/cavy_pkg.sv \
   $(filter-out %/cavy_pkg.sv,$(sort $(wildcard $(CAVY_ROOT)/rtl/common/*.sv))) \
   $(sort $(wildcard $(CAVY_ROOT)/rtl/top/*.sv)) \
   $(CAVY_ROOT)/rtl/slice/cavy_slice.sv
-TOP_HOOKS := $(CAVY_ROOT)/flow/top/plan.tcl $(CAVY_ROOT)/flow/top/report.tcl \
+TOP_HOOKS := $(CAVY_ROOT)/flow/top/plan.tcl $(CAVY_ROOT)/flow/top/report.tcl $(CAVY_ROOT)/tools/top_repair.tcl \
   $(CAVY_ROOT)/flow/common/report_stage.tcl
 
 # the stock flow, one stage folder each
 TOP_SLICE_GDS := $(SLICE_BUILD)/final/cavy_slice.gds
-top_flow = $(PNR_FLOW) DESIGN_CONFIG=$(TOP_CONFIG) DESIGN_HOME=$(CAVY_ROOT) \
+top_flow = $(TOP_PNR_FLOW) DESIGN_CONFIG=$(TOP_CONFIG) DESIGN_HOME=$(CAVY_ROOT) \
   PLATFORM_DIR=$(KIT_DIR) SLICE_VIEWS=$(SLICE_VIEWS) SLICE_GDS=$(TOP_SLICE_GDS) WORK_HOME=$(1) RESULTS_DIR=$(1) \
   LOG_DIR=$(1)/logs REPORTS_DIR=$(1)/reports OBJECTS_DIR=$(1)/objects
 
@@ -49,7 +49,7 @@ top-synth: export SYNTH_RTL := $(TOP_RTL)
 top-synth: export SYNTH_BLOCK := cavy_slice
 top-synth: export SYNTH_BLOCK_LIB := $(SLICE_VIEWS)/cavy_slice_SS.lib
 top-synth: slice-views
-	@$(STAGE) $(TOP_SYNTH) '$(SYNTH_TOP_RUN) | $(PNR_FLOW)' '\
+	@$(STAGE) $(TOP_SYNTH) '$(SYNTH_TOP_RUN) | $(TOP_PNR_FLOW)' '\
 	  $(SYNTH_TOP_RUN) > $(TOP_SYNTH)/synth.log 2>&1 && \
 	  cp $(SYNTH_TOP_NETLIST) $(TOP_SYNTH)/1_2_yosys.v && \
 	  cp $(TOP_SDC) $(TOP_SYNTH)/1_2_yosys.sdc && \
@@ -63,7 +63,7 @@ top-synth: slice-views
 # and power grid
 TOP_FLOORPLAN := $(TOP_BUILD)/floorplan
 top-floorplan: top-synth
-	@$(STAGE) $(TOP_FLOORPLAN) '$(PNR_FLOW)' '\
+	@$(STAGE) $(TOP_FLOORPLAN) '$(TOP_PNR_FLOW)' '\
 	  cp $(TOP_SYNTH)/1_synth.odb $(TOP_SYNTH)/1_synth.sdc $(TOP_SYNTH)/outline.mk $(TOP_FLOORPLAN)/ && \
 	  $(call top_flow,$(TOP_FLOORPLAN)) do-floorplan > $(TOP_FLOORPLAN)/flow.log 2>&1 && \
 	  $(call top_def,$(TOP_FLOORPLAN),2_floorplan) >> $(TOP_FLOORPLAN)/flow.log 2>&1 && \
@@ -80,7 +80,7 @@ top-floorplan: top-synth
 # The placed database is the one after timing repair (3_6), copied to 3_place.
 TOP_PLACE := $(TOP_BUILD)/place
 top-place: top-floorplan
-	@$(STAGE) $(TOP_PLACE) '$(PNR_FLOW)' '\
+	@$(STAGE) $(TOP_PLACE) '$(TOP_PNR_FLOW)' '\
 	  cp $(TOP_FLOORPLAN)/2_floorplan.odb $(TOP_FLOORPLAN)/2_floorplan.sdc $(TOP_PLACE)/ && \
 	  $(call top_flow,$(TOP_PLACE)) do-place do-3_6_place_repair_timing > $(TOP_PLACE)/flow.log 2>&1 && \
 	  cp $(TOP_PLACE)/3_6_place_repair_timing.odb $(TOP_PLACE)/3_place.odb && \
@@ -95,7 +95,7 @@ top-place: top-floorplan
 # tree, port budgets against the tree, setup and hold repair at both corners
 TOP_CTS := $(TOP_BUILD)/cts
 top-cts: top-place
-	@$(STAGE) $(TOP_CTS) '$(PNR_FLOW)' '\
+	@$(STAGE) $(TOP_CTS) '$(TOP_PNR_FLOW)' '\
 	  cp $(TOP_PLACE)/3_place.odb $(TOP_PLACE)/3_place.sdc $(TOP_CTS)/ && \
 	  $(call top_flow,$(TOP_CTS)) do-cts > $(TOP_CTS)/flow.log 2>&1 && \
 	  $(call top_def,$(TOP_CTS),4_cts) >> $(TOP_CTS)/flow.log 2>&1 && \
@@ -109,7 +109,7 @@ top-cts: top-place
 # and the wire of each RTL signal group
 TOP_GRT := $(TOP_BUILD)/grt
 top-grt: top-cts
-	@$(STAGE) $(TOP_GRT) '$(PNR_FLOW)' '\
+	@$(STAGE) $(TOP_GRT) '$(TOP_PNR_FLOW)' '\
 	  cp $(TOP_CTS)/4_cts.odb $(TOP_CTS)/4_cts.sdc $(TOP_GRT)/ && \
 	  $(call top_flow,$(TOP_GRT)) do-grt > $(TOP_GRT)/flow.log 2>&1 && \
 	  $(call top_def,$(TOP_GRT),5_1_grt) >> $(TOP_GRT)/flow.log 2>&1 && \
@@ -128,7 +128,7 @@ TOP_ROUTE := $(TOP_BUILD)/route
 top-route: top-grt
 	@grep -q '^total_overflow 0$$' $(TOP_GRT)/reports/grt_overflow.txt || \
 	  { echo "top-route: global route overflows ($$(tail -n 1 $(TOP_GRT)/reports/grt_overflow.txt)), see $(TOP_GRT)/reports" >&2; exit 1; }
-	@$(STAGE) $(TOP_ROUTE) '$(PNR_FLOW)' '\
+	@$(STAGE) $(TOP_ROUTE) '$(TOP_PNR_FLOW)' '\
 	  cp $(TOP_GRT)/5_1_grt.odb $(TOP_GRT)/5_1_grt.sdc $(TOP_ROUTE)/ && \
 	  $(call top_flow,$(TOP_ROUTE)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(TOP_ROUTE)/flow.log 2>&1 && \
 	  $(call top_def,$(TOP_ROUTE),5_route) >> $(TOP_ROUTE)/flow.log 2>&1 && \
@@ -141,13 +141,13 @@ top-route: top-grt
 # kit has no layout of the group memory SRAM, so its cell stays empty.
 TOP_FINAL := $(TOP_BUILD)/final
 top-final: top-route
-	@$(STAGE) $(TOP_FINAL) '$(PNR_FLOW)' '\
+	@$(STAGE) $(TOP_FINAL) '$(TOP_PNR_FLOW)' '\
 	  cp $(TOP_ROUTE)/5_route.odb $(TOP_ROUTE)/5_route.sdc $(TOP_FINAL)/ && \
 	  $(call top_flow,$(TOP_FINAL)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report > $(TOP_FINAL)/flow.log 2>&1 && \
 	  cp $(TOP_FINAL)/6_final.def $(TOP_FINAL)/cavy_rf.def && \
 	  cp $(TOP_FINAL)/6_final.v $(TOP_FINAL)/cavy_rf.v' \
 	  $(TOP_ROUTE)/stamp $(TOP_CONFIG) $(TOP_SDC) $(CAVY_ROOT)/tools/flow.mk
-	@$(STAGE) $(TOP_FINAL)/merge '$(PNR_FLOW)' '\
+	@$(STAGE) $(TOP_FINAL)/merge '$(TOP_PNR_FLOW)' '\
 	  $(call top_flow,$(TOP_FINAL)) do-gds > $(TOP_FINAL)/merge/flow.log 2>&1 && \
 	  cp $(TOP_FINAL)/6_final.gds $(TOP_FINAL)/cavy_rf.gds' \
 	  $(TOP_FINAL)/stamp $(TOP_SLICE_GDS) $(KIT_DIR)/.stamp $(TOP_CONFIG)

@@ -18,3 +18,8 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     [$bterm getNet] setDoNotTouch 1
   }
 }
+
+# repair settings of the layout tool
+if {[info exists ::env(TOP_REPAIR_TCL)]} {
+  source $::env(TOP_REPAIR_TCL)
+}
