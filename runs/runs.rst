@@ -439,3 +439,25 @@ router's. Area is standard-cell area without taps and fill.
      - 325
      - 0
      - 13,521
+   * - top-xbar-1
+     - 2026-12-22
+     - 06de606 with crossbar gates in the SRAM pin channels (scratch change, taken back)
+     - top
+     - global route
+     - -4,365.2 (placed -2,033.0)
+     - -7,575,554
+     - -280.9 SS at global route
+     - 1,746,359
+     - not run
+     - 14,294
+   * - top-reach-1
+     - 2026-12-22
+     - fcadc90
+     - top
+     - global route
+     - -1,158.8 (placed -578.7)
+     - -2,229,556
+     - -94.7 after the tree, -197.5 SS at global route
+     - 1,820,923
+     - not run
+     - 16,011
