@@ -449,10 +449,13 @@ order, so a load sees every older store.
 A load completes for all 16 lanes before its data returns. The return
 crossbar sits on the SRAM outputs and loads a 32-bit return register for each
 lane in the cycle after the lane's access, so lanes served in earlier rounds
-simply wait there. Each lane has two return registers, one for banks 0 to 7
-and one for banks 8 to 15, so that the crossbar gathers from only eight banks
-in the SRAM cycle, and a flag beside them tells which one holds the lane's
-dword. The return registers load the slices' write registers directly, and
+simply wait there. The crossbar is built as two chains for each lane through
+the eight SRAM pairs: one runs east from pair 0 to the last pair west of the
+lane's slice s (pairs 0 to 2s-1), the other runs west from pair 7 to pair 2s,
+and each link ORs in the pair's four dwords that the lane selected. So only
+one 32-bit word of each lane crosses any point of the strip. Each lane has a
+return register at the end of each chain, and a flag beside them tells which
+one holds the lane's dword. The return registers load the slices' write registers directly, and
 each slice writes one full bank row. A word moves to the second
 request register only in the cycle after the last round of the word before
 it, or for a store in the cycle after that, and is granted in the next. So a

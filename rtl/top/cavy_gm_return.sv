@@ -1,12 +1,10 @@
-// Group memory return. The return crossbar gives each lane of a round its
-// dword from the bank read data, and the lane's return register keeps it
-// until the whole row of the load has arrived. Each lane has one return
-// register for the western eight banks and one for the eastern eight, so the
-// crossbar gathers from only eight banks in the SRAM cycle. The row is then
-// offered to the sequencer from these registers. While a refused row waits
-// there, load lanes that arrive are dropped and handed back to the grants to
-// be read again. The hold flag has a copy for the grants and one for the
-// sequencer, since each of them spans a different part of the die.
+// Group memory return. Each lane's dword is gathered by two chains through
+// the eight SRAM pairs of the strip, one running east from pair 0 and one
+// running west from pair 7, which meet above the lane's slice, and each chain
+// loads its own return register of the lane. Once the whole row of the load
+// has arrived, it is offered to the sequencer from these registers, and load
+// lanes that arrive while a refused row waits there are handed back to the
+// grants to be read again.
 module cavy_gm_return
   import cavy_pkg::*;
 #(
@@ -47,6 +45,8 @@ module cavy_gm_return
   input  logic row_grant
 );
 
+  localparam int PAIRS = GM_BANKS / 2;
+
   logic read_valid;
   logic read_store;
   logic read_window;
@@ -64,6 +64,15 @@ module cavy_gm_return
   logic [LANES-1:0] arriving;
   logic [LANES-1:0] collected;
   logic [LANES-1:0][1:0][DWORD-1:0] lane_dword;
+  logic [PAIRS-1:0][LANES-1:0][DWORD-1:0] chain_in;
+  logic [PAIRS-1:0][LANES-1:0][DWORD-1:0] chain_out;
+
+  // Pair at which each slice's east chain ends, from the floorplan. The
+  // pairs below it form the west chain, so both chains end at a pair centred
+  // over the slice or within 12 um of its edge.
+  function automatic int east_end(int lane);
+    return 2 * (lane / LANES_PER_SLICE);
+  endfunction
 
   // round beside the bank read
   always_ff @(posedge clk) begin
@@ -84,18 +93,56 @@ module cavy_gm_return
     read_select <= lane_select;
   end
 
-  // Return crossbar, as an AND for each lane at every dword and an OR along
-  // each side of the strip. The SRAM outputs are weak, so each drives only
-  // gates that can stand beside it.
+  // lane select decode
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      lane_dword[lane] = '0;
-      read_east[lane] = read_select[lane][4];
+      read_east[lane] = read_select[lane][4:2] >= 3'(east_end(lane));
       for (int dword = 0; dword < 2 * GM_BANKS; dword++) begin
         take[lane][dword] = read_select[lane] == 5'(dword);
-        lane_dword[lane][dword / GM_BANKS] |= bank_dwords[dword] & {DWORD{take[lane][dword]}};
       end
     end
+  end
+
+  // Return chains, one link in each pair. Synthesis keeps every pair as its
+  // own level so that the chain is not rebalanced into a tree, and the
+  // placer can put each link beside its SRAMs.
+  for (genvar pair = 0; pair < PAIRS; pair++) begin : g_pair
+    logic [LANES-1:0][3:0] pair_take;
+
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+      assign pair_take[lane] = take[lane][4*pair +: 4];
+
+      if (pair < east_end(lane)) begin : g_west
+        if (pair == 0) begin : g_first
+          assign chain_in[pair][lane] = '0;
+        end else begin : g_next
+          assign chain_in[pair][lane] = chain_out[pair-1][lane];
+        end
+      end else begin : g_east
+        if (pair == PAIRS - 1) begin : g_first
+          assign chain_in[pair][lane] = '0;
+        end else begin : g_next
+          assign chain_in[pair][lane] = chain_out[pair+1][lane];
+        end
+      end
+    end
+
+    cavy_gm_return_pair u_pair (
+      .pair_dwords (bank_dwords[4*pair +: 4]),
+      .take        (pair_take),
+      .chain_in    (chain_in[pair]),
+      .chain_out   (chain_out[pair])
+    );
+  end
+
+  // chain ends
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_end
+    if (east_end(lane) == 0) begin : g_no_west
+      assign lane_dword[lane][0] = '0;
+    end else begin : g_west
+      assign lane_dword[lane][0] = chain_out[east_end(lane)-1][lane];
+    end
+    assign lane_dword[lane][1] = chain_out[east_end(lane)][lane];
   end
 
   assign read_load = read_valid && !read_store && !read_window;
@@ -118,6 +165,8 @@ module cavy_gm_return
     end
   end
 
+  // The hold flag has a copy for the grants and one for the sequencer
+  // (row_request), since each of them spans a different part of the die.
   always_ff @(posedge clk) begin
     if (reset) begin
       hold <= 1'b0;
@@ -142,8 +191,8 @@ module cavy_gm_return
     end
   end
 
-  // Return registers, one gate for each lane and side of the strip. A flag
-  // beside the row data tells which side holds the lane's dword.
+  // Return registers, one gate for each lane and chain. A flag beside the row
+  // data tells which chain holds the lane's dword.
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     logic east;
     logic [1:0] side_clock;
