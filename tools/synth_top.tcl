@@ -45,6 +45,9 @@ set_design_rules -same_polarity
 set_thread_count 4
 
 # design
+# Each link of the return chain stays a module of its own, so that the chain
+# is not rebalanced into a tree and every link can be placed beside its SRAMs.
+set_keep_hierarchy cavy_gm_return_pair
 read_rtl -top $top -blackbox $block {*}$::env(SYNTH_RTL)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
