@@ -461,3 +461,14 @@ router's. Area is standard-cell area without taps and fill.
      - 1,820,923
      - not run
      - 16,011
+   * - top-chain-1
+     - 2026-12-22
+     - af4617d with the pin channel regions of the next commit
+     - top
+     - global route
+     - -1,523.9 (placed -557.2)
+     - -2,364,722
+     - -86.8 after the tree, -268.7 SS at global route
+     - 1,094,442
+     - not run
+     - 15,218

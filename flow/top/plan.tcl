@@ -14,7 +14,7 @@ namespace eval ::plan {
 
   # north strip
   variable sequencer_room 120.0
-  variable pair_channel 6.0
+  variable pair_channel 16.2
   variable north_band 3.24
   variable column_band 8.64
 

@@ -1,9 +1,7 @@
 # Regions for the logic that belongs beside one macro
-# Each SRAM pair's shared pin channel holds the two banks' own registers and
-# the gates that drive the SRAM pins, since the SRAM outputs are weak and the
-# merge path runs from an SRAM's outputs back to its inputs. The crossbar
-# gates stay out of it, so that only the SRAM pins' own nets leave the
-# channel.
+# Each SRAM pair's shared pin channel holds the logic that serves its two
+# banks alone, since the SRAM outputs are weak and the merge path runs from
+# an SRAM's outputs back to its inputs.
 #
 # The group memory rows leave a slice unregistered, so the lane request
 # registers of slice s are held in a band just above its north pins, with
@@ -29,16 +27,27 @@ proc region_group {block name box} {
 }
 
 # bank logic in the pin channels
+# Each SRAM pair's shared pin channel holds the logic that serves its two
+# banks alone: the gates that drive the SRAM pins with the rest of the row
+# select, the store data selects with their registers, and the pair's link
+# of the return chains. The SRAM outputs then stay in the channel, and only
+# the lanes' requests and the chains' words run along the strip. Left to the
+# placer, the selects spread toward the lanes and the request words crossed
+# the strip 1,245 times at a mean cut, against 752 (run top-xbar-1).
 set banks {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[regexp {^u_group_memory\.u_banks\.g_(bank|lanes)\\?\[(\d+)\\?\]\.} $name -> kind bank]} {
+  if {[regexp {^u_group_memory\.u_banks\.g_merge\\?\[(\d+)\\?\]\.} $name -> bank]} {
     dict lappend banks [expr {$bank / 2}] $inst
+    set data [$inst findITerm D]
+    if {$data ne "NULL"} { dict lappend banks [expr {$bank / 2}] {*}[::plan::private_cone $data 6] }
+  } elseif {[regexp {^u_group_memory\.u_return\.g_pair\\?\[(\d+)\\?\]\.} $name -> pair]} {
+    dict lappend banks $pair $inst
   } elseif {[regexp {^u_group_memory\.u_banks\.u_bank(\d+)\.} $name -> bank]} {
     set sram_height [ord::dbu_to_microns [[$inst getMaster] getHeight]]
     foreach input [$inst getITerms] {
       if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-        dict lappend banks [expr {$bank / 2}] {*}[::plan::private_cone $input 2]
+        dict lappend banks [expr {$bank / 2}] {*}[::plan::private_cone $input 6]
       }
     }
   }
@@ -48,7 +57,36 @@ dict for {pair cells} $banks {
   set group [region_group $block bank_pair$pair \
     [list [expr {$west + $row_halo}] $bottom [expr {$east - $row_halo}] $top]]
   foreach cell [lsort -unique $cells] { $group addInst $cell }
-  utl::info FLW 987 "regions: [llength [lsort -unique $cells]] cells in the pin channel of SRAM pair $pair"
+}
+
+# Gates whose loads all stand in one pin channel join it, a level at a
+# time: the bank and lane decodes of the grants and of the return selects.
+for {set level 0} {$level < 3} {incr level} {
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL"} continue
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isSequential]} continue
+    set homes {}
+    foreach output [$inst getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+      if {[llength [[$output getNet] getBTerms]]} { dict set homes port 1 }
+      foreach load [::plan::loads_of $output] {
+        set group [[$load getInst] getGroup]
+        dict set homes [expr {$group eq "NULL" ? {} : [$group getName]}] 1
+      }
+    }
+    set home [dict keys $homes]
+    if {[llength $home] != 1 || ![string match bank_pair* $home]} continue
+    [$block findGroup $home] addInst $inst
+    incr joined
+  }
+  utl::info FLW 983 "regions: $joined gates joined a pin channel at level $level"
+}
+foreach group [$block getGroups] {
+  if {[string match bank_pair* [$group getName]]} {
+    utl::info FLW 987 "regions: [llength [$group getInsts]] cells in the pin channel [$group getName]"
+  }
 }
 
 # lane columns above each slice
@@ -102,8 +140,12 @@ dict for {index cells} $columns {
   set bottom [expr {$slice_height + $row_halo}]
   set group [region_group $block lane_column$index \
     [list $west $bottom [expr {$west + $slice_width}] [expr {$bottom + $::plan::column_band}]]]
-  foreach cell [lsort -unique $cells] { $group addInst $cell }
-  utl::info FLW 985 "regions: [llength [lsort -unique $cells]] cells in the lane column band above slice $index"
+  set free {}
+  foreach cell [lsort -unique $cells] {
+    if {[$cell getGroup] eq "NULL"} { lappend free $cell }
+  }
+  foreach cell $free { $group addInst $cell }
+  utl::info FLW 985 "regions: [llength $free] cells in the lane column band above slice $index"
 }
 
 # ALU valid gates at the foot of the nearest channel
