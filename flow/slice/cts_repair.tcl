@@ -42,6 +42,7 @@ if {![llength $leaves]} {
 }
 set sram_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
 set sram_index 0
+set sram_feeds [dict create]
 foreach {name clock} $::cavy_sram_clocks {
   set inst [$block findInst $name]
   set iterm [$inst findITerm clk]
@@ -80,9 +81,94 @@ foreach {name clock} $::cavy_sram_clocks {
   $buffer setPlacementStatus PLACED
   utl::info FLW 962 [format "cts: %s clk on %s from %s, beside %s %.1f um away" \
     $name $buffer_name [$feed getName] [$leaf_buffer getName] [ord::dbu_to_microns $best_distance]]
+  dict lappend sram_feeds [$feed getName] $buffer_name
+}
+
+# The SRAM buffers and their wires load nets that the tree sized for its
+# leaves alone, so the driver of each such net takes the tree's largest cell
+# (CTS_ARGS in flow/slice/config.mk). Three SRAMs on one BUFx8 net left its
+# own registers 33 ps late at global route (run slice-skew-1).
+set feed_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+dict for {name buffers} $sram_feeds {
+  set driver [[[$block findNet $name] getFirstOutput] getInst]
+  set master [[$driver getMaster] getName]
+  if {![string match BUF* $master] || $master eq [$feed_buffer getName]} continue
+  $driver swapMaster $feed_buffer
+  utl::info FLW 967 "cts: $name feeds [join $buffers {, }]; its driver [$driver getName] from $master to [$feed_buffer getName]"
 }
 detailed_placement
 global_connect
+
+# clock hops along the SRAM columns
+# The tree is balanced on straight-line wires, but beside an SRAM column the
+# router takes a clock hop round through the logic, since the column edge is
+# full of SRAM pin wires. A 52 um hop of a write buffer entry's gated branch
+# was routed 116 um long, and its 14 registers were clocked 42 ps after the
+# mean at sign-off (run slice-signoff-1). So a leaf buffer that is fed by a
+# single-load buffer along a column edge, at least cavy_column_hop_um away,
+# moves to the end of its registers nearest its driver.
+set cavy_column_reach_um 6
+set cavy_column_hop_um 30
+proc leaf_hops {block} {
+  set hops {}
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    set registers {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      if {![[[$iterm getInst] getMaster] isSequential]} { set registers {}; break }
+      lappend registers [$iterm getInst]
+    }
+    if {![llength $registers]} continue
+    set feed [[$inst findITerm A] getNet]
+    set driver [$feed getFirstOutput]
+    if {$driver eq "NULL" || [llength [$feed getITerms]] != 2} continue
+    lappend hops [list $inst [$driver getInst] $registers]
+  }
+  return $hops
+}
+# column edges facing the logic, with the halo of flow/slice/config.mk
+set halo [ord::microns_to_dbu 2.16]
+set column_edges {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set core [$block getCoreArea]
+  if {[$box xMin] - [$core xMin] < [$core xMax] - [$box xMax]} {
+    lappend column_edges [expr {[$box xMax] + $halo}]
+  } else {
+    lappend column_edges [expr {[$box xMin] - $halo}]
+  }
+}
+set column_edges [lsort -unique -integer $column_edges]
+set reach [ord::microns_to_dbu $cavy_column_reach_um]
+set moved 0
+set hops [leaf_hops $block]
+foreach hop $hops {
+  lassign $hop leaf driver registers
+  lassign [$driver getLocation] dx dy
+  lassign [$leaf getLocation] lx ly
+  if {[ord::dbu_to_microns [expr {abs($dx - $lx) + abs($dy - $ly)}]] < $cavy_column_hop_um} continue
+  set along 0
+  foreach edge $column_edges {
+    if {abs($dx - $edge) <= $reach && abs($lx - $edge) <= $reach} { set along 1 }
+  }
+  if {!$along} continue
+  set xs [lmap register $registers { lindex [$register getLocation] 0 }]
+  set ys [lmap register $registers { lindex [$register getLocation] 1 }]
+  set x [expr {min(max($dx, [tcl::mathfunc::min {*}$xs]), [tcl::mathfunc::max {*}$xs])}]
+  set y [expr {min(max($dy, [tcl::mathfunc::min {*}$ys]), [tcl::mathfunc::max {*}$ys])}]
+  $leaf setLocation $x $y
+  incr moved
+  utl::info FLW 964 [format "cts: %s, %d registers, %.1f um from %s along a column; moved %.1f um to (%.1f, %.1f)" \
+    [$leaf getName] [llength $registers] [ord::dbu_to_microns [expr {abs($dx - $lx) + abs($dy - $ly)}]] \
+    [$driver getName] [ord::dbu_to_microns [expr {abs($x - $lx) + abs($y - $ly)}]] \
+    [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+utl::info FLW 965 "cts: $moved of [llength $hops] leaf hops moved off the column edges"
+if {$moved} { detailed_placement }
 
 # port budgets against the tree
 set ::clock_tree_built 1
