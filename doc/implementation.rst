@@ -482,9 +482,18 @@ clocked both SRAMs of bank y.
 With its own buffer beside each SRAM, sign-off finds every clock pin within
 the slew limit of 60 ps at TT, and the port registers within 37 ps of the
 mean arrival at TT and FF (run slice-close-1). At SS, 14 of the 12,672 port
-registers still arrive up to 42.3 ps after the mean, the worst being
+registers still arrived up to 42.3 ps after the mean, the worst being
 ``u_buffer.g_bank[1].g_entry[0].u_entry.data_out[16]`` in the write
-buffer, behind its entry's clock gate.
+buffer, behind its entry's clock gate. The tree had balanced them on
+straight-line wires, but their leaf buffer stood 52 um from its driver along
+the west SRAM column, whose edge is full of SRAM pin wires, and the router
+took that hop 116 um round through the logic. Two steps after the tree now
+deal with such cases. A leaf buffer that a single-load buffer 30 um or more
+away feeds along a column edge moves to the end of its registers nearest its
+driver, and the driver of each net that feeds SRAM clock buffers takes the
+tree's largest cell (BUFx12), since three SRAMs on one BUFx8 net left that
+net's registers 33 ps late. Port skew at sign-off is then 23.3 ps at SS,
+21.6 ps at TT and 20.8 ps at FF (run slice-skew-1).
 
 The SDC is then read again against the tree, and setup and hold are
 repaired with 5 ps of hold margin and 10 ps more at the SRAM inputs
