@@ -472,3 +472,14 @@ router's. Area is standard-cell area without taps and fill.
      - 1,094,442
      - not run
      - 15,218
+   * - slice-signoff-2
+     - 2026-12-22
+     - 724829e, the database of slice-skew-1
+     - slice
+     - whole sign-off run (SIGNOFF PASS)
+     - +9.7
+     - 0
+     - +6.9
+     - global route before the ECO (not recorded here)
+     - 0
+     - 13,440
