@@ -480,6 +480,6 @@ router's. Area is standard-cell area without taps and fill.
      - +9.7
      - 0
      - +6.9
-     - global route before the ECO (not recorded here)
+     - 306
      - 0
      - 13,440
