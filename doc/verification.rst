@@ -425,8 +425,12 @@ each level, and needs 26 and 14 of them caught.
      - 26 of 30
      - 18 of 20
    * - top
-     - now
+     - before the return chains (24bcf55)
      - 29 of 30
+     - 18 of 20
+   * - top
+     - with the return chains and the selects per pair
+     - 28 of 30
      - 18 of 20
    * - slice
      - of 4905549
@@ -466,6 +470,11 @@ The survivors that remain are judged unobservable at the ports:
    * - reset value of ``load_stage_a`` inverted (``cavy_slice_lane``)
      - the operand register then loads while ``alu_op_valid`` is low, and
        every delivered bundle loads every slot again before it is shown
+   * - bit 2 of the address of bank 1 inverted at its SRAM pin
+       (``cavy_sram_256x64``)
+     - every read and write of that bank goes through the same pin, so the
+       mutant only renames rows, and SRAM contents are not defined after
+       power-up; no run at the ports can tell the two apart
 
 Weaknesses
 ----------

@@ -54,7 +54,6 @@ module cavy_gm_return
   logic [LANES-1:0] read_lanes;
   logic [TARGET_BITS-1:0] read_target;
   logic [LANES-1:0][4:0] read_select;
-  logic [LANES-1:0][2*GM_BANKS-1:0] take;
   logic [LANES-1:0] read_east;
 
   logic hold;
@@ -93,13 +92,9 @@ module cavy_gm_return
     read_select <= lane_select;
   end
 
-  // lane select decode
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       read_east[lane] = read_select[lane][4:2] >= 3'(east_end(lane));
-      for (int dword = 0; dword < 2 * GM_BANKS; dword++) begin
-        take[lane][dword] = read_select[lane] == 5'(dword);
-      end
     end
   end
 
@@ -109,9 +104,19 @@ module cavy_gm_return
   for (genvar pair = 0; pair < PAIRS; pair++) begin : g_pair
     logic [LANES-1:0][3:0] pair_take;
 
-    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-      assign pair_take[lane] = take[lane][4*pair +: 4];
+    // Each pair decodes the lanes' selects into registers of its own, as
+    // the selects reach every pair with the request anyway. A select
+    // register beside the lanes sent its decode out to the far pair and
+    // the chain brought the dword back (run top-chain-1).
+    always_ff @(posedge clk) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int dword = 0; dword < 4; dword++) begin
+          pair_take[lane][dword] <= lane_select[lane] == 5'(4 * pair + dword);
+        end
+      end
+    end
 
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
       if (pair < east_end(lane)) begin : g_west
         if (pair == 0) begin : g_first
           assign chain_in[pair][lane] = '0;
