@@ -159,7 +159,11 @@ later raised the cases R1 to R6 (second table).
 The layout of the top raised two more faults of the plan, L1 and L2. Their
 fixes change the architecture, so they are proposals only: they have not had
 the review that such a change needs, and the specification does not hold
-them yet.
+them yet. Part of L1 needed no change of the architecture: the return
+crossbar is now built as chains through the SRAM pairs, with the same
+cycles, and crosses the strip about 525 times instead of 1,463 (runs
+top-chain-1 to top-chain-4). The request words and the strip's own density
+still overflow it.
 
 .. list-table:: Faults found by layout, fixes proposed
    :header-rows: 1

@@ -73,7 +73,8 @@ North strip
 ~~~~~~~~~~~
 
 The SRAMs stand in eight mirrored pairs, banks 2k and 2k+1, with their pin
-edges facing across a shared pin channel 6 um wide. Bank 2k is mirrored
+edges facing across a shared pin channel 16.2 um wide, which holds the
+logic that serves the pair alone (Routing, below). Bank 2k is mirrored
 (``MY``) so that its pins face east. The pairs are spread evenly over the
 strip east of the first 120 um, which is kept for the sequencer, dispatch and
 the register port beside their pins on the west edge.
@@ -831,6 +832,22 @@ used M6 and M7 over the top 60 um of the slices at 86 to 108%. So the
 strip needs a crossbar with fewer wires across it, which is an
 architectural change, or more horizontal tracks than a 58 um strip with
 42 um SRAMs gives.
+
+Since then the return crossbar is two chains a lane through the eight SRAM
+pairs (``cavy_gm_return_pair``, kept as a module of its own by synthesis),
+and each pair's pin channel, now 16.2 um wide, holds its links of the
+chains, its banks' store data selects and registers, the logic behind its
+SRAM inputs and every gate whose loads all lie in it. Each pair also keeps
+the lanes' decoded selects of its own four dwords in registers, from the
+request words that reach it anyway. The return crossbar then crosses a mean
+cut 525 times, near the 512 of one word a lane, and the overflow fell from
+1.82 to about 1.1 million tracks (runs top-chain-1 to top-chain-4). The
+request words still cross about 1,330 times: each bit also feeds the grants
+and the select registers, and chains of buffers along the pairs did not
+change that (top-chain-3). What remains is the strip's own density. Its
+horizontal demand is 110 to 180% of the M2, M4 and M6 tracks in every
+10 um band, worst beside the sequencer and under the north edge, and the
+router spills onto M6 and M7 over the top 40 um of the slices.
 
 Detailed routing and filler cells (``top-route``) and the final stage
 (``top-final``) follow once the global route is clean. The final stage

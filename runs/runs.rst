@@ -483,3 +483,47 @@ router's. Area is standard-cell area without taps and fill.
      - 306
      - 0
      - 13,440
+   * - top-chain-2
+     - 2026-12-22
+     - 24bcf55 with selects per pair (RTL) and request chains (scratch)
+     - top
+     - global route
+     - -1,070.1 (placed -421.2)
+     - -2,125,854
+     - -115.0 after the tree, -182.6 SS at global route
+     - 1,130,937
+     - not run
+     - 15,332
+   * - top-chain-3
+     - 2026-12-22
+     - as top-chain-2, chains kept from the repairs
+     - top
+     - global route
+     - -1,263.1 (placed -422.8)
+     - -2,232,009
+     - -84.4 after the tree, -289.5 SS at global route
+     - 1,143,100
+     - not run
+     - 15,440
+   * - top-chain-4
+     - 2026-12-22
+     - the commit after 24bcf55 (selects per pair)
+     - top
+     - global route
+     - -1,110.9 (placed -466.0)
+     - -1,966,717
+     - -97.3 after the tree, -208.2 SS at global route
+     - 881,199
+     - not run
+     - 15,325
+   * - top-flat-1
+     - 2026-12-22
+     - the database of top-chain-4 with the slice of slice-skew-1
+     - top and slices, flat
+     - placement (estimated parasitics, ideal clocks)
+     - -466.0 (level's own -466.0)
+     - not recorded
+     - +1.3 FF
+     - not run
+     - not run
+     - not run
