@@ -201,3 +201,73 @@ still overflow it.
      - ``gm_back_to_back_conflicts``, a store then a load of one dword in
        consecutive words, two lanes of one store on one dword, the net-span
        count of the request crossbar
+
+Review of the proposal L2
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Proposal L2 was reviewed in two independent readings, given only the
+requirements, the plan and the specification's group memory section: one
+on ordering, hazards and resets, one on budgets, wires and throughput. Both
+found it worth taking only with the fixes below, and both found that alone
+it does not close the strip: at a mean cut the request and return words
+would take 1,393 wires against the 1,255 tracks of a cut through an SRAM
+(1,649 today). It is not built yet.
+
+.. list-table:: Findings of the review of L2
+   :header-rows: 1
+   :widths: 4 40 8 48
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+   * - R7
+     - The halves timed from the word rather than each lane's round: a
+       store with lanes 0 and 1 on two rows of bank 0 is served in two
+       rounds, and in the second round lane 1's wires already carry its
+       high half, so bank 0 writes the high half twice.
+     - high
+     - The second request register keeps all 32 bits for the word's life,
+       and each lane drives its high half in the cycle after its own round.
+   * - R8
+     - A store with two rows on one bank: the second row's low half loads
+       the bank's store data register while the first row's word is still
+       to be merged, so the first row is written with the second lane's low
+       half.
+     - high
+     - A bank that takes a store row sits out the next round, so store
+       rows on one bank come every second cycle (a 16-row store on one bank
+       takes 31 cycles to its last round; the interface document gives it).
+   * - R9
+     - Once a load moves into the second request register, a store's high
+       half and its write no longer find their row and lanes there.
+     - high
+     - Each bank registers its row, the kept lane of each half and a store
+       flag with the low halves, and uses them for the high half and the
+       write (about 320 flops).
+   * - R10
+     - Split on the hop from the lane request register to the second
+       request register, the broadcast to the banks keeps 45 bits a lane and
+       nothing is saved; a later load's row can also arrive while the high
+       half is due.
+     - medium
+     - The split is on the broadcast from the second request register to
+       the banks, and the specification names that hop.
+   * - R11
+     - A window access waits only for credits, which a store returns at its
+       last round, so a window read can meet the store's write, which now
+       comes one cycle later.
+     - medium
+     - A window request follows the same move rule as a word; a test reads
+       through the window the dword that the word before it stored.
+
+The budget reading proposed a better split within the same two cycles: the
+13 address bits and data bits 9:0 in the first cycle, bits 31:10 in the
+second on the address wires, which are free then. That saves 352 wires at a
+cut (1,297 in all, 103% of the tracks), and three cycles of 15 wires a lane
+would save 480 (93%) at the cost of one store every four cycles. Its timing
+estimates at SS put the decode cycle at about 650 ps, the high half at
+430 ps and the merge at 380 ps against 740. Found sound with the fixes: a
+store then a load of the same dword, two lanes of one store on one dword,
+back-to-back stores, the credits, a core reset between the halves, and the
+load latency of 9 cycles.
