@@ -199,30 +199,48 @@ module cavy_gm_return
   // Return registers, one gate for each lane and chain. A flag beside the row
   // data tells which chain holds the lane's dword.
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-    logic east;
-    logic [1:0] side_clock;
-    logic [1:0][DWORD-1:0] data;
+    logic east_clock;
+    logic [DWORD-1:0] east_data;
 
-    for (genvar side = 0; side < 2; side++) begin : g_side
-      cavy_clock_gate u_return_gate (
+    cavy_clock_gate u_east_gate (
+      .clk       (clk),
+      .enable    (arriving[lane] && read_east[lane]),
+      .scan_en   (scan_en),
+      .gated_clk (east_clock)
+    );
+
+    always_ff @(posedge east_clock) begin
+      east_data <= lane_dword[lane][1];
+    end
+
+    // The lanes of slice 0 have no pair to their west, so only the east
+    // chain returns to them.
+    if (east_end(lane) == 0) begin : g_east_only
+      assign row_data[DWORD*lane +: DWORD] = east_data;
+    end else begin : g_west
+      logic east;
+      logic west_clock;
+      logic [DWORD-1:0] west_data;
+
+      cavy_clock_gate u_west_gate (
         .clk       (clk),
-        .enable    (arriving[lane] && (read_east[lane] == 1'(side))),
+        .enable    (arriving[lane] && !read_east[lane]),
         .scan_en   (scan_en),
-        .gated_clk (side_clock[side])
+        .gated_clk (west_clock)
       );
 
-      always_ff @(posedge side_clock[side]) begin
-        data[side] <= lane_dword[lane][side];
+      always_ff @(posedge west_clock) begin
+        west_data <= lane_dword[lane][0];
       end
-    end
 
-    always_ff @(posedge clk) begin
-      if (arriving[lane]) begin
-        east <= read_east[lane];
+      always_ff @(posedge clk) begin
+        if (arriving[lane]) begin
+          east <= read_east[lane];
+        end
       end
-    end
 
-    assign row_data[DWORD*lane +: DWORD] = east ? data[1] : data[0];
+      assign row_data[DWORD*lane +: DWORD] = east ? east_data : west_data;
+    end
   end
 
   // window completion
