@@ -30,7 +30,9 @@ if {$start < 0} { fail "the slice's view has no pin $clock" }
 set tree {}
 foreach kind {min max} {
   set at [string first "timing_type : ${kind}_clock_tree_path;" $view $start]
-  if {$at < 0 || ![regexp -start $at {cell_rise\(scalar\)\s*\{\s*values\("([-0-9.eE]+)"\)} $view -> value]} {
+  # A view written without a driving cell gives a table over the input
+  # slew, whose first entry (the sharpest edge) is taken.
+  if {$at < 0 || ![regexp -start $at {cell_rise\([a-z_0-9]+\)\s*\{\s*values\("([-0-9.eE]+)[,"]} $view -> value]} {
     fail "the slice's view gives no ${kind}_clock_tree_path for $clock"
   }
   dict set tree $kind $value
