@@ -162,7 +162,7 @@ the review that such a change needs, and the specification does not hold
 them yet. Part of L1 needed no change of the architecture: the return
 crossbar is now built as chains through the SRAM pairs, with the same
 cycles, and crosses the strip about 525 times instead of 1,463 (runs
-top-chain-1 to top-chain-4). The request words and the strip's own density
+top-chain-1 to top-chain-5). The request words and the strip's own density
 still overflow it.
 
 .. list-table:: Faults found by layout, fixes proposed

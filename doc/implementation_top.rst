@@ -841,8 +841,8 @@ SRAM inputs and every gate whose loads all lie in it. Each pair also keeps
 the lanes' decoded selects of its own four dwords in registers, from the
 request words that reach it anyway. The return crossbar then crosses a mean
 cut 525 times, near the 512 of one word a lane, and the overflow fell from
-1.82 to about 1.1 million tracks (runs top-chain-1 to top-chain-4). The
-request words still cross about 1,330 times: each bit also feeds the grants
+1.82 to 0.72 million tracks (runs top-chain-1 to top-chain-5). The
+request words still cross about 1,030 times: each bit also feeds the grants
 and the select registers, and chains of buffers along the pairs did not
 change that (top-chain-3). What remains is the strip's own density. Its
 horizontal demand is 110 to 180% of the M2, M4 and M6 tracks in every

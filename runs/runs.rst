@@ -532,3 +532,14 @@ top-chain-4).
      - not run
      - not run
      - not run
+   * - top-chain-5
+     - 2026-12-22
+     - the commit after dfa10ea
+     - top
+     - global route
+     - -1,078.6 (placed -496.2)
+     - -1,861,908
+     - -142.1 after the tree, -309.6 SS at global route
+     - 724,371
+     - not run
+     - 15,250
