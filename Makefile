@@ -8,7 +8,7 @@ THREADS ?= 4
 # Stages share their build folders, and the flow's own make takes its steps
 # in the order given, so every target runs one at a time, also under -j.
 .NOTPARALLEL:
-override MAKEFLAGS := $(filter-out -j% --jobserver%,$(MAKEFLAGS)) -j1
+override MAKEFLAGS := $(filter-out -j% --jobserver%,$(MAKEFLAGS))
 
 include $(CAVY_ROOT)/flow/slice.mk
 include $(CAVY_ROOT)/flow/top.mk
