@@ -31,6 +31,10 @@ if {![info exists ::env(CAVY_NO_DRIVERS)]} {
 }
 set_load 4 [all_outputs]
 
+# The top clears alu_op_valid in reset by a gate in the nearest channel, up to
+# 76 um from the pin, and the wire there and back to the port is the load.
+set_load 70 [get_ports alu_op_valid]
+
 set outside [at_mean_arrival clk_core]
 
 # ALU edge

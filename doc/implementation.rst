@@ -212,6 +212,15 @@ shares were cut to what those paths take (see below the table).
 All inputs have a minimum delay of 0. In mode ``shift`` every port has 3 ns
 either way, with ``scan_en`` and ``test_mode`` held at 1 by case analysis.
 
+Every output carries 4 fF except ``alu_op_valid``, which carries 70 fF. The
+top clears that bit in reset with a gate in the nearest channel, up to 76 um
+from the pin, and the wire there and back to the top's port is its load.
+With 4 fF the slice drove it from a small cell, and at the top the bit
+arrived with a slew of 439 ps and missed by 496 ps (run top-chain-5). With
+the real load the slice's repair gives it a strong driver, and the four
+bits meet with 88 to 159 ps to spare at the top's placement (run
+top-valid-1).
+
 With the first split (500 ps in for the write register, 180 ps out for the
 request rows) the routed slice missed at both (run slice-route-3).
 ``wr_load`` drives the enable of the write register's clock gate, whose

@@ -543,3 +543,25 @@ top-chain-4).
      - 724,371
      - not run
      - 15,250
+   * - top-valid-1
+     - 2026-12-22
+     - the commit after a96476c
+     - top
+     - placement
+     - -1,150.9
+     - -1,734,202
+     - +26.1 (ideal clocks)
+     - not run
+     - not run
+     - 15,914
+   * - top-hops-1
+     - 2026-12-22
+     - a96476c, with a scratch script
+     - top
+     - global route of the placed database, no repair
+     - not timed
+     - not timed
+     - not timed
+     - 456,249 without, 488,913 to 820,336 with the repeaters
+     - not run
+     - 15,049
