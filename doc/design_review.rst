@@ -271,3 +271,32 @@ estimates at SS put the decode cycle at about 650 ps, the high half at
 store then a load of the same dword, two lanes of one store on one dword,
 back-to-back stores, the credits, a core reset between the halves, and the
 load latency of 9 cycles.
+
+Where the strip's wires can go
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The physical half of L1 has now been tried and does not help (run
+top-hops-1). Every net of the strip whose loads lie above more than one
+slice was split at the channels, with a repeater in each channel at a
+height of its own over the slices and, in a second trial, one tap buffer
+for each slice's share of the loads. The strip's horizontal overflow fell
+by at most a tenth, while the climbs between the strip and the slices
+overfilled M7 along the strip's foot and in the channels, since M7 is the
+only vertical layer the top has over the slices. Most of the strip's
+overflow lies over the SRAM rows, where only M6 runs east to west (134% of
+its tracks), and in the band of rows below the SRAMs (M2, M4 and M6 at 114
+to 125%).
+
+The strip cannot be made taller either. With the slices' area fixed by
+their own utilization, the die width W follows from the top's area at 57%
+and the 2:1 outline alone, W\ :sup:`2`/2 = 4 x 30,830 + 38,355 um\
+:sup:`2`, so W is about 569 um whatever the slices' shape. Channels of 8 to
+12 um then leave slices 133 to 136 um wide and 226 to 232 um tall, and the
+strip 53 to 58 um. The wires the crossbars need must therefore shrink: at
+full rate a crossbar of 16 lanes needs 8 x 45 request bits each way across
+the middle of the strip, 720 in all, and 512 return bits, which is what the
+strip carries today. Only fewer bits per lane per cycle lower that figure:
+the split store data reviewed above (352 fewer) and a return of each lane's
+dword in two halves in the spare cycle of the load path (256 fewer, the
+load latency then at its limit of 9). Neither is built, and the second has
+not been reviewed.
