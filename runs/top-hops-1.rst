@@ -50,6 +50,35 @@ into the strip.
      - 26,957, 21,332, 24,837
      - 820,336
 
+A second trial gave each slice's share of a split net's loads one tap
+buffer at their middle, so that each slice needs only one climb a net:
+
+.. list-table:: Global route overflow (tracks), with tap buffers
+   :header-rows: 1
+
+   * - Nets split
+     - Repeaters, taps
+     - Strip, horizontal (M2, M4, M6)
+     - Over the slices' north, vertical (M7)
+     - Channels (M3, M5, M7)
+     - Total
+   * - 1,200 longest, 110 um deep
+     - 2,729, 2,649
+     - 107,693, 107,107, 198,749
+     - 20,675
+     - 714, 832, 680
+     - 578,186
+   * - all 4,234
+     - 6,078, 5,883
+     - 89,665, 88,925, 167,962
+     - 87,487
+     - 19,859, 16,604, 18,740
+     - 815,151
+
+The strip's overflow lies mostly over the SRAM rows, where only M6 runs
+east to west (134% of its tracks without the repeaters), and in the band of
+rows below the SRAMs (M2, M4 and M6 at 114 to 125%).
+
 The strip gains little, and every net that leaves it needs a climb down and
 one up for each slice it serves. Those climbs run on M7 only, the one
 vertical layer over the slices, and they overfill it along the strip's foot
