@@ -295,8 +295,9 @@ and the 2:1 outline alone, W\ :sup:`2`/2 = 4 x 30,830 + 38,355 um\
 strip 53 to 58 um. The wires the crossbars need must therefore shrink: at
 full rate a crossbar of 16 lanes needs 8 x 45 request bits each way across
 the middle of the strip, 720 in all, and 512 return bits, which is what the
-strip carries today. Only fewer bits per lane per cycle lower that figure:
-the split store data reviewed above (352 fewer) and a return of each lane's
-dword in two halves in the spare cycle of the load path (256 fewer, the
-load latency then at its limit of 9). Neither is built, and the second has
-not been reviewed.
+strip carries today. Only fewer bits per lane per cycle lower that figure.
+The split store data reviewed above takes 352 of them away, since loads
+carry no data. The return has no such room: sending each lane's dword in
+two halves would take the load to 10 cycles, because the load path has
+already spent its spare cycle on the register of lane comparisons. The
+split is not built yet.
