@@ -565,3 +565,14 @@ top-chain-4).
      - 456,249 without, 488,913 to 820,336 with the repeaters
      - not run
      - 15,049
+   * - top-pass-1
+     - 2026-12-22
+     - 0528220
+     - top
+     - detailed route, stopped after its first pass with unrouted nets
+     - -1,551.0 at global route (placed -1,150.9)
+     - -3,152,878
+     - -108.2 after the tree, -264.6 SS at global route
+     - 2,126,247
+     - 3,034,977 after the first pass
+     - 16,204
