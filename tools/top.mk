@@ -10,4 +10,11 @@ SYNTH_TOP_NETLIST = $(SYNTH_OUT)/$(SYNTH_TOP).v
 # place and route at the top
 # flow/top/prepare.tcl sources the repair settings of the layout tool.
 TOP_REPAIR_TCL := $(TOOLS_DIR)/top_repair.tcl
-TOP_PNR_FLOW = $(PNR_FLOW) TOP_REPAIR_TCL=$(TOP_REPAIR_TCL)
+
+# clock trees without skew on purpose
+# laypnr keeps back about 60 ps of a tree's -max_skew for routing (CTS-0911).
+# Under the former limit of 25 ps nothing was left, and the tree builder then
+# skewed clk_core by 98 ps on purpose. With 0 it skews nothing on purpose,
+# and repair_timing keeps the tree.
+TOP_CTS_TOOL_ARGS = -max_skew 0
+TOP_PNR_FLOW = $(PNR_FLOW) TOP_REPAIR_TCL=$(TOP_REPAIR_TCL) TOP_CTS_TOOL_ARGS="$(TOP_CTS_TOOL_ARGS)"
