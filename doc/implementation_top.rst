@@ -680,49 +680,68 @@ SRAM clock pin goes onto the leaf net of the nearest register on an ungated
 branch of ``clk_core``. The leaves lie between 3 and 25 um from the SRAM
 pins.
 
-The channel regions are lifted while the tree is built and legalized. The
-tree builder and the legalizer keep every cell that belongs to no region out
-of all regions, which in the narrow channels put the fabric tree's buffers
-up to 100 um from the L2 flops (178 ps of skew and 584 ps edges, run
-top-cts-1). The regions come back afterwards, and every buffer or inverter
-whose loads all lie in one channel region joins it
+The main trees are built with the channel regions in place. With the
+regions lifted, the tree builder's legalizer pushed some 50,000 cells of the
+full band into the free channel rows, and bringing the regions back pushed
+them out again, with the clock buffers and registers around them: the return
+registers of lane 15 moved from 736 to 878 ps in that step alone (run
+top-cts-3). The fabric tree, whose flops all sit in the channels, is then
+built again with the regions lifted. The tree builder and the legalizer keep
+every cell that belongs to no region out of all regions, which in the narrow
+channels would put its buffers up to 100 um from the L2 flops (178 ps of skew
+and 584 ps edges, run top-cts-1). The regions come back afterwards, and every
+buffer or inverter whose loads all lie in one channel region joins it
 (``flow/top/keep_regions.tcl``). The repairs after the tree use the same
 rule.
+
+The tree builder is given no skew limit, since the limit it takes is spent on
+routing margin first, and with the former 25 ps it skewed ``clk_core`` by
+98 ps on purpose (``tools/README.rst``).
+
+The slices' registers must be clocked with the top's registers that exchange
+data with them (at most 30 ps apart, ``make check-clock-pins``). The tree
+builder balances a slice's clock pin with the late clock tree path of its
+view (about 390 ps), where the slice's registers see the mean of its paths
+(355 ps), and the gated branches spread the top's registers over up to 85
+ps. So after the tree the hook finds, for each slice, the top's registers
+that feed it or that it feeds, and draws their arrivals together by trying a
+stronger clock gate or leaf buffer on the latest, a weaker one on the
+earliest, or feeding a late gate's clock one level higher up, keeping a move
+only where the spread shrinks. The clock gates are barred from the repairs,
+so every one of them starts as the weakest RVT gate. Each slice's clock pin
+then gets the chain of up to two small buffers that puts it nearest the
+middle of its registers' arrivals. Both steps run again after the hold
+repair, whose cells move the clocks by a few ps.
 
 After the tree the constraints are read again with the tree built, so that
 the port budgets count from the mean register arrival, and setup and hold
 are repaired at SS and FF together. The SRAM inputs get 10 ps of hold margin
-beyond the flow's 5 ps, for their clock wire and the typical-only view.
+beyond the flow's 5 ps, for their clock wire and the typical-only view. Hold
+repair is held to ten passes, since misses at the slices' ALU inputs lie on
+nets that no repair may touch.
 
-.. list-table:: Trees of run top-grt-2, with the views of the placed slice
+.. list-table:: The slices' clocks against the top's registers that talk to
+   them, after the tree on placement parasitics (run top-cts-3)
    :header-rows: 1
 
-   * - Clock
-     - Latency (ps)
-     - Skew of the tree (ps)
-     - Largest edge at a sink (ps)
-   * - ``clk_core``
-     - 1,020 to 1,076
-     - 56.2
-     - 2,024 (slice clock pins)
-   * - ``clk_fabric``
-     - 427 to 430
-     - 3.0
-     - 35
-   * - ``clk_reg``
-     - 82.9 to 83.5
-     - 0.5
-     - 17
-
-These ``clk_core`` figures are not those of the design. The views of the
-placed slice have no clock tree inside, so their ``clk_core`` pin carries the
-whole clock net of the slice, 1.58 pF. No buffer drives that with a sharp
-edge, and the tree delays every register of the top by about 1 ns to meet
-the slow slice pins. The same views give hold misses of up to -396 ps at
-the ALU edge, between a slice pin and a top pin on nets that no repair may
-touch. Hold repair is therefore held to ten passes until the views of the
-routed slice come in. With those views the tree is built again on the same
-rules.
+   * - Figure
+     - top-chain-5
+     - top-cts-3
+   * - Skew at the slices' clock pins (``check-clock-pins``)
+     - 205.8 ps
+     - 24.3 ps
+   * - Slice clock with insertion, against its registers
+     - 661 to 678 ps, against 708 to 884 ps
+     - 673 to 678 ps, against 652 to 693 ps
+   * - The top's own ``clk_core`` registers
+     - 708 to 884 ps
+     - 649 to 727 ps
+   * - Setup WNS after the tree
+     - -663.3 ps
+     - -552.2 ps
+   * - Hold WNS after the tree
+     - -142.1 ps
+     - -86.5 ps
 
 Routing
 ~~~~~~~

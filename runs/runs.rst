@@ -576,3 +576,14 @@ top-chain-4).
      - 2,126,247
      - 3,034,977 after the first pass
      - 16,204
+   * - top-cts-3
+     - 2026-12-22
+     - the commit after 0528220
+     - top
+     - clock tree
+     - -552.2 (placed -496.2)
+     - -529,000
+     - -86.5
+     - not run
+     - not run
+     - 15,250

@@ -56,8 +56,9 @@ export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(DESIGN_HOME)/flow/top/prepare.tcl
 export CAVY_SDC = $(SDC_FILE)
 export PRE_CTS_TCL = $(DESIGN_HOME)/flow/top/cts.tcl
 export POST_CTS_TCL = $(DESIGN_HOME)/flow/top/cts_repair.tcl
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 25 \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+# The layout tool's own tree settings come from tools/top.mk.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} $(TOP_CTS_TOOL_ARGS)
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 5
 export CAVY_SRAM_HOLD_MARGIN = 10

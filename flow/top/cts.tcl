@@ -20,6 +20,9 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 utl::info FLW 966 "cts: [expr {[llength $::cavy_sram_clocks] / 2}] SRAM clock pins kept off the tree"
 
-# The channel regions are lifted while the tree is built and legalized, and
-# come back in flow/top/cts_repair.tcl.
-set ::cavy_lifted_regions [lift_channel_regions [ord::get_db_block]]
+# The channel regions stay while the main trees are built. With them lifted,
+# the tree builder's legalizer pushed some 50,000 cells of the full band into
+# the free channel rows, and bringing the regions back pushed them out again,
+# along with the clock buffers and registers around them (up to 140 ps on the
+# return registers). The fabric tree, whose flops sit in the channels, is
+# built again afterwards with the regions lifted (flow/top/cts_repair.tcl).
