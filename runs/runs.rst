@@ -587,3 +587,14 @@ top-chain-4).
      - not run
      - not run
      - 15,250
+   * - slice-signoff-3
+     - 2026-12-22
+     - 315a801
+     - slice
+     - sign-off, SIGNOFF PASS
+     - +5.3
+     - 0
+     - +2.5 FF
+     - 386
+     - 0
+     - 13,498
