@@ -157,12 +157,13 @@ later raised the cases R1 to R6 (second table).
      - ``buffer_beat_wait_bound``; pipeline model
 
 The layout of the top raised two more faults of the plan, L1 and L2. Their
-fixes change the architecture, so they are proposals only: they have not had
-the review that such a change needs, and the specification does not hold
-them yet. Part of L1 needed no change of the architecture: the return
-crossbar is now built as chains through the SRAM pairs, with the same
-cycles, and crosses the strip about 525 times instead of 1,463 (runs
-top-chain-1 to top-chain-5). The request words and the strip's own density
+fixes change the architecture. The fix of L1 is a proposal only, which has
+not had the review that such a change needs. The fix of L2 was reviewed
+(below) and the specification now holds it, with the split that the budget
+reading proposed and the fixes R7 to R11. Part of L1 needed no change of
+the architecture: the return crossbar is now built as chains through the
+SRAM pairs, with the same cycles, and crosses the strip about 525 times
+instead of 1,463 (runs top-chain-1 to top-chain-5). The request words and the strip's own density
 still overflow it.
 
 .. list-table:: Faults found by layout, fixes proposed
@@ -211,7 +212,7 @@ on ordering, hazards and resets, one on budgets, wires and throughput. Both
 found it worth taking only with the fixes below, and both found that alone
 it does not close the strip: at a mean cut the request and return words
 would take 1,393 wires against the 1,255 tracks of a cut through an SRAM
-(1,649 today). It is not built yet.
+(1,649 today).
 
 .. list-table:: Findings of the review of L2
    :header-rows: 1
@@ -300,4 +301,5 @@ The split store data reviewed above takes 352 of them away, since loads
 carry no data. The return has no such room: sending each lane's dword in
 two halves would take the load to 10 cycles, because the load path has
 already spent its spare cycle on the register of lane comparisons. The
-split is not built yet.
+split is built in the RTL (Cavy-RF specification, "Group memory"), and
+the layout has not been run with it yet.

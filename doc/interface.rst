@@ -232,9 +232,15 @@ Requests that meet on one address or resource
    * - a load after an older store to the same dword, same or other
        wavefront
      - the load sees the store (group memory words complete in issue order)
+   * - lanes of one group memory store on several rows of one bank
+     - one row every second cycle, the rows of other banks in between; a
+       store with 16 lanes on 16 rows of one bank takes 31 cycles from its
+       first round to its last, and a load on the same lanes 16
    * - a group memory window access and a group memory word
-     - the window access waits until no word holds a credit; words issued
-       later wait for the window access; their order is the order of issue
+     - the window access waits until no word holds a credit, and then moves
+       to the second request register by the same rule as a word, so a
+       window read reads what the word before it stored; words issued later
+       wait for the window access; their order is the order of issue
    * - a texture beat and an ALU write to one register component
      - the write of the older word lands first; the younger word waits for
        it (write after write)

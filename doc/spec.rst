@@ -283,6 +283,27 @@ the one that loads the operand registers, so it subtracts one. The load
 latency is not visible at the ports: the top measures it for every load and
 keeps the last figure in the ``gm_load_latency`` register.
 
+A group memory store follows the load's column up to its round register, R
+(E7 with no conflict). Its data crosses to the banks in two parts (see
+`Group memory`_), so its bank reads and writes one edge later than a load's
+bank would read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Group memory store round
+   * - R
+     - round register, the mask of the lanes served
+   * - R + 1
+     - each bank decodes its lanes from the first part and registers the
+       row, the kept lane of each half, data bits 9:0 and its store flag
+   * - R + 2
+     - the bank registers data bits 31:10 of its kept lanes, and its SRAM
+       samples the read of the row
+   * - R + 3
+     - the SRAM samples the write of the merged word
+
 The clause path keeps its spare cycle for a transport register if the layout
 needs one. The group memory path has spent its spare cycle on the register
 of lane comparisons, which keeps the grant cycle short. Back-pressure, bank conflicts and a busy write port add cycles. A
@@ -435,16 +456,83 @@ comparisons and the pending lanes, and registered as one lane mask. In the
 third, each bank decodes its own lanes from the mask and their addresses,
 and its SRAM samples the granted row.
 
+The second request register keeps each lane's 13 address bits and all 32
+data bits for as long as the word is there. The hop from it to the banks is
+the lane broadcast, which every bank and every SRAM pair's return select
+take. Since loads carry no data, the broadcast has 23 wires a lane rather
+than the 45 that the address and data would take together, and a store's
+data crosses them in two parts:
+
+.. list-table:: Lane broadcast
+   :header-rows: 1
+
+   * - Part
+     - Driven
+     - Bits 22:0
+   * - first
+     - in every cycle but the one below
+     - ``{data[9:0], address[12:0]}``
+   * - second
+     - in the cycle after the lane's own round, for a store
+     - ``{1'b0, data[31:10]}``
+
+A lane's round is the cycle in which the round mask holds it (the third
+cycle above). Each lane keeps to its own round, so a lane still waiting for
+a later round drives its first part while an earlier lane of the same store
+drives its second.
+
 Lanes that hit one row of a bank share one access. Lanes on different rows of
 one bank are served in lane order, one row a cycle. A store is a
-read-modify-write of the 64-bit word, because the macro has no write mask, and
-holds its bank for two cycles. While the SRAM reads the word, the store's lane
-data is selected into a store data register for the bank, and in the next
-cycle it is merged into the word and written back. Where two lanes of one
-store write one dword, the highest lane wins. Which lanes are kept is worked
-out in the cycle after the word reaches the second register, which is no
-later than the cycle of its first round. Group memory words complete in issue
-order, so a load sees every older store.
+read-modify-write of the 64-bit word, because the macro has no write mask.
+Where two lanes of one store write one dword, the highest lane wins, and it
+is the kept lane of that half of the word. Which lanes are kept is worked out
+in the cycle after the word reaches the second register, which is no later
+than the cycle of its first round.
+
+By the time a store row is written, the second request register may hold the
+next word, so each bank registers what the rest of the store needs from the
+first part. With the round register loaded at edge R:
+
+.. list-table:: Store registers of each bank
+   :header-rows: 1
+
+   * - Register
+     - Bits
+     - Loaded at
+   * - row
+     - 8
+     - R + 1, when the bank takes a store row
+   * - kept lane of each half, with a valid bit
+     - 2 x 5
+     - R + 1, when the bank takes a store row
+   * - data bits 9:0 of each half
+     - 2 x 10
+     - R + 1, when the bank takes a store row
+   * - store flag
+     - 1
+     - R + 1, set when the bank takes a store row and cleared otherwise
+   * - data bits 31:10 of each half
+     - 2 x 22
+     - R + 2, from the kept lanes' second parts
+   * - merge flag
+     - 1
+     - R + 2, a copy of the store flag
+
+The SRAM samples the read of the registered row at R + 2, and the word with
+the kept halves merged in at R + 3. A store therefore holds its bank for two
+cycles, and its read comes one edge after the single read that a load in
+the same round would make at R + 1. A core reset clears the store and merge
+flags, so a store row is written whole, or not at all if the reset takes
+effect before the edge of its write.
+
+A bank that takes a store row sits out the next round. A row taken in that
+round would read the SRAM in the cycle of the first row's write and reload
+the bank's store registers before it. Store rows on one bank therefore come
+every second cycle, while other banks go on taking rows of the same store in
+between. For example, a store whose 16 lanes fall on 16 rows of bank 0 has
+its rounds at R, R + 2 and so on to R + 30, which takes 31 cycles, and
+writes its last row at R + 33. A load on the same lanes has its 16 rounds
+in 16 cycles.
 
 A load completes for all 16 lanes before its data returns. The return
 crossbar sits on the SRAM outputs and loads a 32-bit return register for each
@@ -456,18 +544,29 @@ and each link ORs in the pair's four dwords that the lane selected. So only
 one 32-bit word of each lane crosses any point of the strip. Each lane has a
 return register at the end of each chain, and a flag beside them tells which
 one holds the lane's dword. The return registers load the slices' write registers directly, and
-each slice writes one full bank row. A word moves to the second
-request register only in the cycle after the last round of the word before
-it, or for a store in the cycle after that, and is granted in the next. So a
-load is never granted in the cycle right after another load's last round,
-and the second of two back-to-back loads takes 10 cycles. At most ``GM_CREDITS`` (2) group memory words are between issue
-and their last grant, which is the number of lane request registers, so a
-request register is never overwritten.
+each slice writes one full bank row.
+
+A word moves to the second request register only in the cycle after the last
+round of the word before it, or for a store in the cycle after that, and is
+granted in the next. A store stays the extra cycle because the lanes of its
+last round drive their second parts from the register in it. So a load is
+never granted in the cycle right after another load's last round, and the
+second of two back-to-back loads takes 10 cycles. After a store whose last
+round is registered at R, the next word's first round is registered at
+R + 3 at the earliest and its SRAM access falls at R + 4, after the store's
+last write. Group memory words thus complete in issue order, and a load sees
+every older store. At most ``GM_CREDITS`` (2) group memory words are between
+issue and their last grant, which is the number of lane request registers,
+so a request register is never overwritten.
 
 The register port reaches the group memory through a window of 8,192 dwords
 (see the interface document). A window access waits until no group memory
-word holds a credit, takes both credits while it runs, and is served as a
-one-lane request.
+word holds a credit, and takes both credits while it runs. It is loaded into
+lane 0 of the lane request register and served as a one-lane load or store,
+and it follows the same move rule as a word. A window read right after a
+store is therefore granted no earlier than a load would be, and reads the
+stored dword, although the store's credit is back in the sequencer at
+R + 2, before its last write.
 
 Export
 ------

@@ -25,6 +25,12 @@ package cavy_pkg;
   localparam int GM_BANKS = 16;
   localparam int GM_ADDR_BITS = 13;
 
+  // group memory lane broadcast: the address with the low store data bits,
+  // then the high bits on the same wires
+  localparam int GM_LOW_DATA_BITS = 10;
+  localparam int GM_HIGH_DATA_BITS = DWORD - GM_LOW_DATA_BITS;
+  localparam int GM_BROADCAST_BITS = GM_ADDR_BITS + GM_LOW_DATA_BITS;
+
   // ALU edge widths
   localparam int LANE_OPERAND_BITS = SLOTS * DWORD;
   localparam int LANE_RESULT_BITS = COMPONENTS * DWORD;

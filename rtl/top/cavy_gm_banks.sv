@@ -1,9 +1,10 @@
 // Group memory banks. Each bank decodes its own lanes from the round's lane
-// mask, and the granted lanes of a bank share its row, so the row is the OR
-// of the granted lanes' rows. A store reads the 64-bit word while its lanes'
-// data is selected into a store data register beside the bank, and in the
-// next cycle that data is merged into the halves it writes and the word is
-// written back, because the macros have no write mask.
+// mask and the first part of each lane's broadcast, and the granted lanes of
+// a bank share its row, so the row is the OR of the granted lanes' rows. A
+// load reads at once. A store registers its row, the kept lane of each half
+// and their low data bits, takes the high bits from the kept lanes in the
+// next cycle while the SRAM reads the word, and merges and writes it back in
+// the cycle after, because the macros have no write mask.
 module cavy_gm_banks
   import cavy_pkg::*;
 (
@@ -11,24 +12,32 @@ module cavy_gm_banks
   input  logic reset,
   input  logic scan_en,
 
-  // round granted at the last edge, and the lanes of the second register
+  // round granted at the last edge, and each lane's broadcast
   input  logic [LANES-1:0] round_lanes,
   input  logic round_store,
-  input  logic [LANES-1:0][GM_ADDR_BITS-1:0] lane_address,
-  input  logic [LANES-1:0][DWORD-1:0] lane_data,
+  input  logic [LANES-1:0][GM_BROADCAST_BITS-1:0] lane_broadcast,
   input  logic [LANES-1:0][1:0] lane_keep,
 
   // bank read data, one cycle after the access
   output logic [GM_BANKS-1:0][2*DWORD-1:0] bank_data
 );
 
+  localparam int LANE_BITS = $clog2(LANES);
+
+  logic [LANES-1:0][GM_ADDR_BITS-1:0] lane_address;
+  logic [LANES-1:0][GM_LOW_DATA_BITS-1:0] lane_low;
+  logic [LANES-1:0][GM_HIGH_DATA_BITS-1:0] lane_high;
+
   logic [GM_BANKS-1:0][LANES-1:0] grant;
   logic [GM_BANKS-1:0] bank_granted;
+  logic [GM_BANKS-1:0] load_granted;
   logic [GM_BANKS-1:0] store_granted;
   logic [GM_BANKS-1:0][ROW_BITS-1:0] row_select;
   logic [GM_BANKS-1:0][1:0][LANES-1:0] take;
   logic [GM_BANKS-1:0][1:0] store_half;
-  logic [GM_BANKS-1:0][1:0][DWORD-1:0] store_data;
+  logic [GM_BANKS-1:0][1:0][LANE_BITS-1:0] store_lane;
+  logic [GM_BANKS-1:0][1:0][GM_LOW_DATA_BITS-1:0] store_low;
+  logic [GM_BANKS-1:0] store_read;
   logic [GM_BANKS-1:0] merge_pending;
   logic [GM_BANKS-1:0][ROW_BITS-1:0] merge_row;
   logic [GM_BANKS-1:0][1:0] merge_half;
@@ -40,6 +49,15 @@ module cavy_gm_banks
   logic [GM_BANKS-1:0][2*DWORD-1:0] sram_write_data;
   logic [GM_BANKS-1:0][2*DWORD-1:0] sram_read_data;
 
+  // the two parts of each lane's broadcast
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_address[lane] = lane_broadcast[lane][GM_ADDR_BITS-1:0];
+      lane_low[lane] = lane_broadcast[lane][GM_BROADCAST_BITS-1:GM_ADDR_BITS];
+      lane_high[lane] = lane_broadcast[lane][GM_HIGH_DATA_BITS-1:0];
+    end
+  end
+
   // grants and row crossbar
   always_comb begin
     for (int bank = 0; bank < GM_BANKS; bank++) begin
@@ -49,41 +67,50 @@ module cavy_gm_banks
         row_select[bank] |= lane_address[lane][12:5] & {ROW_BITS{grant[bank][lane]}};
       end
       bank_granted[bank] = |grant[bank];
+      load_granted[bank] = bank_granted[bank] && !round_store;
       store_granted[bank] = bank_granted[bank] && round_store;
     end
   end
 
-  // Store data crossbar. Of the lanes that write one dword, only the highest
-  // is kept, and it is granted in the same round as the others.
+  // Kept lane and low data of each half. Of the lanes that write one dword,
+  // only the highest is kept, and it is granted in the same round as the
+  // others.
   always_comb begin
     for (int bank = 0; bank < GM_BANKS; bank++) begin
       for (int half = 0; half < 2; half++) begin
-        store_data[bank][half] = '0;
+        store_lane[bank][half] = '0;
+        store_low[bank][half] = '0;
         for (int lane = 0; lane < LANES; lane++) begin
           take[bank][half][lane] = grant[bank][lane] && lane_keep[lane][half];
-          store_data[bank][half] |= lane_data[lane] & {DWORD{take[bank][half][lane]}};
+          store_lane[bank][half] |= LANE_BITS'(lane) & {LANE_BITS{take[bank][half][lane]}};
+          store_low[bank][half] |= lane_low[lane] & {GM_LOW_DATA_BITS{take[bank][half][lane]}};
         end
         store_half[bank][half] = |take[bank][half];
       end
     end
   end
 
+  // store and merge flags
   always_ff @(posedge clk) begin
     if (reset) begin
+      store_read <= '0;
       merge_pending <= '0;
     end else begin
-      merge_pending <= store_granted;
+      store_read <= store_granted;
+      merge_pending <= store_read;
     end
   end
 
-  // Store data registers, one gate per bank. They are left to the placer,
-  // which puts them between the second register and the bank, since the
-  // merge cycle after them has time to spare.
+  // Store registers, two gates per bank. The row and low bits stay until the
+  // write, since the bank sits out the round after a store row.
   for (genvar bank = 0; bank < GM_BANKS; bank++) begin : g_merge
     logic merge_clock;
+    logic high_clock;
     logic [ROW_BITS-1:0] row;
     logic [1:0] half;
-    logic [1:0][DWORD-1:0] data;
+    logic [1:0][LANE_BITS-1:0] lane;
+    logic [1:0][GM_LOW_DATA_BITS-1:0] low;
+    logic [1:0][GM_HIGH_DATA_BITS-1:0] high;
 
     cavy_clock_gate u_merge_gate (
       .clk       (clk),
@@ -95,21 +122,38 @@ module cavy_gm_banks
     always_ff @(posedge merge_clock) begin
       row <= row_select[bank];
       half <= store_half[bank];
-      data <= store_data[bank];
+      lane <= store_lane[bank];
+      low <= store_low[bank];
+    end
+
+    // high bits from the kept lanes, in the cycle after the round
+    cavy_clock_gate u_high_gate (
+      .clk       (clk),
+      .enable    (store_read[bank]),
+      .scan_en   (scan_en),
+      .gated_clk (high_clock)
+    );
+
+    always_ff @(posedge high_clock) begin
+      for (int index = 0; index < 2; index++) begin
+        high[index] <= lane_high[lane[index]];
+      end
     end
 
     assign merge_row[bank] = row;
     assign merge_half[bank] = half;
-    assign merge_data[bank] = data;
+    assign merge_data[bank][0] = {high[0], low[0]};
+    assign merge_data[bank][1] = {high[1], low[1]};
   end
 
-  // The grants never give a bank a new access in its merge cycle, so the
-  // write takes the port whenever a merge is pending.
+  // A bank's store read, its write and a load access never fall in one
+  // cycle: the bank sits out the round after a store row, and the next
+  // word's first round comes after the last write.
   always_comb begin
     for (int bank = 0; bank < GM_BANKS; bank++) begin
-      sram_enable[bank] = bank_granted[bank] || merge_pending[bank];
+      sram_enable[bank] = load_granted[bank] || store_read[bank] || merge_pending[bank];
       sram_write[bank] = merge_pending[bank];
-      sram_address[bank] = merge_pending[bank] ? merge_row[bank] : row_select[bank];
+      sram_address[bank] = (store_read[bank] || merge_pending[bank]) ? merge_row[bank] : row_select[bank];
       for (int half = 0; half < 2; half++) begin
         sram_write_data[bank][DWORD*half +: DWORD] = merge_half[bank][half]
           ? merge_data[bank][half]

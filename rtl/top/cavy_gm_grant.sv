@@ -94,9 +94,10 @@ module cavy_gm_grant
   // The second register is empty in the transfer cycle, so no round is made
   // in it. This also keeps a load's round off the cycle after another load's
   // last round, whose row is then still offered. The word of a store's last
-  // round stays for the cycle in which its data is merged. All but the hold
-  // of the return side is known a cycle ahead, and each copy of the
-  // registered part meets a copy of the hold beside the logic it enables.
+  // round stays for the cycle in which those lanes broadcast their high data
+  // bits from the second register. All but the hold of the return side is
+  // known a cycle ahead, and each copy of the registered part meets a copy
+  // of the hold beside the logic it enables.
   assign first_valid_next = load_first || (first_valid && !(transfer || malformed_done));
   assign first_malformed_next = load_first ? issue_malformed && !window_start : first_malformed;
   assign ready_next = first_valid_next && !first_malformed_next && !transfer && clears && !replaying
@@ -165,8 +166,9 @@ module cavy_gm_grant
     end
   end
 
-  // Lanes left on a bank that a store round read wait one round, because
-  // the bank writes in the cycle their access would take. The hold of the
+  // Lanes left on a bank that took a store row wait one round. A row taken
+  // then would read the SRAM as the first one is written back, and would
+  // reload the bank's store registers before that write. The hold of the
   // return side is applied to the round's result, not here, to keep it out
   // of the lane priority.
   assign available = pending & ~write_wait;

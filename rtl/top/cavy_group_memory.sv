@@ -2,8 +2,11 @@
 // requests are registered above each slice, compared pairwise as the word
 // moves to the second register in the strip, granted in rounds, read (or
 // read, merged and written back for a store) and returned to the sequencer
-// as one register row. Words complete in issue order, and the register
-// window runs as a one-lane word while the sequencer holds both credits.
+// as one register row. From the second register each lane broadcasts its
+// address with the low store data bits, and the high bits on the same wires
+// in the cycle after its own store round. Words complete in issue order,
+// and the register window runs as a one-lane word while the sequencer holds
+// both credits.
 module cavy_group_memory
   import cavy_pkg::*;
 (
@@ -65,6 +68,8 @@ module cavy_group_memory
   logic second_clock;
   logic [LANES-1:0][GM_ADDR_BITS-1:0] second_address;
   logic [LANES-1:0][DWORD-1:0] second_data;
+  logic [LANES-1:0] second_high;
+  logic [LANES-1:0][GM_BROADCAST_BITS-1:0] lane_broadcast;
   logic [LANES-1:0][4:0] lane_select;
   logic [LANES-1:0] second_half;
   logic [LANES-1:0][1:0] lane_keep;
@@ -144,6 +149,23 @@ module cavy_group_memory
     second_data <= first_data;
   end
 
+  // Lane broadcast to the banks and the return selects. The high flags are
+  // not reset, since the reset clears the round mask and with it the flags
+  // an edge later, and nothing reads a lane's broadcast outside its round.
+  always_ff @(posedge clk) begin
+    second_high <= round_lanes & {LANES{round_store}};
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (second_high[lane]) begin
+        lane_broadcast[lane] = GM_BROADCAST_BITS'(second_data[lane][DWORD-1:GM_LOW_DATA_BITS]);
+      end else begin
+        lane_broadcast[lane] = {second_data[lane][GM_LOW_DATA_BITS-1:0], second_address[lane]};
+      end
+    end
+  end
+
   cavy_gm_window u_window (
     .clk            (clk),
     .reset          (reset),
@@ -184,21 +206,21 @@ module cavy_group_memory
   );
 
   cavy_gm_banks u_banks (
-    .clk          (clk),
-    .reset        (reset),
-    .scan_en      (scan_en),
-    .round_lanes  (round_lanes),
-    .round_store  (round_store),
-    .lane_address (second_address),
-    .lane_data    (second_data),
-    .lane_keep    (lane_keep),
-    .bank_data    (bank_data)
+    .clk            (clk),
+    .reset          (reset),
+    .scan_en        (scan_en),
+    .round_lanes    (round_lanes),
+    .round_store    (round_store),
+    .lane_broadcast (lane_broadcast),
+    .lane_keep      (lane_keep),
+    .bank_data      (bank_data)
   );
 
-  // crossbar index of each lane's dword: bank, then half
+  // Crossbar index of each lane's dword: bank, then half. The return selects
+  // take it from the broadcast, so no other address wires cross the strip.
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      lane_select[lane] = {second_address[lane][3:0], second_address[lane][4]};
+      lane_select[lane] = {lane_broadcast[lane][3:0], lane_broadcast[lane][4]};
       second_half[lane] = second_address[lane][4];
     end
   end
