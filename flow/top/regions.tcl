@@ -104,6 +104,7 @@ set lane_patterns {
   {^u_group_memory\.u_lane_request(\d)\.}                 slice
   {^u_group_memory\.second_address\\?\[(\d+)\\?\]}       13
   {^u_group_memory\.second_data\\?\[(\d+)\\?\]}          32
+  {^u_group_memory\.second_high\\?\[(\d+)\\?\]}          1
   {^u_group_memory\.u_return\.g_lane\\?\[(\d+)\\?\]\.}    1
   {^u_sequencer\.u_texture\.beat_data\\?\[(\d+)\\?\]}     32
   {^u_sequencer\.u_texture\.beat_select\\?\[(\d+)\\?\]}   1
@@ -127,6 +128,34 @@ foreach inst [$block getInsts] {
     break
   }
 }
+
+# Each lane's broadcast select stands beside its second request register:
+# the gates that its high flag selects, through a buffer or inverter of the
+# flag. Left free, they would sit among the banks, and the register's 45
+# bits would cross the strip to them instead of the 23 of the broadcast.
+foreach inst [$block getInsts] {
+  if {![regexp {^u_group_memory\.second_high\\?\[(\d+)\\?\]} [$inst getName] -> lane]} continue
+  set slice [expr {$lane / $slice_lanes}]
+  set outputs [lmap iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set iterm
+  }]
+  foreach output $outputs {
+    foreach load [::plan::loads_of $output] {
+      set gate [$load getInst]
+      if {[[$gate getMaster] isSequential]} continue
+      dict lappend columns $slice $gate
+      if {![regexp {^(BUF|INV|HB)} [[$gate getMaster] getName]]} continue
+      foreach inner [$gate getITerms] {
+        if {![$inner isOutputSignal] || [$inner getNet] eq "NULL"} continue
+        foreach next [::plan::loads_of $inner] {
+          if {![[[$next getInst] getMaster] isSequential]} { dict lappend columns $slice [$next getInst] }
+        }
+      }
+    }
+  }
+}
+
 foreach inst [$block getInsts] {
   if {![regexp {^u_slice(\d)$} [$inst getName] -> slice]} continue
   foreach iterm [$inst getITerms] {
