@@ -598,3 +598,25 @@ top-chain-4).
      - 386
      - 0
      - 13,498
+   * - top-split-1
+     - 2026-12-22
+     - 73208e0, flow of af4aa77
+     - top
+     - global route
+     - -1,525.0 (placed -1,855.7)
+     - -2,609,099
+     - -77.3 after the tree, -273.0 SS at global route
+     - 403,196
+     - not run
+     - 14,650
+   * - top-split-2
+     - 2026-12-22
+     - f382e29, flow of af4aa77
+     - top
+     - global route
+     - -2,830.2 (placed -1,554.3)
+     - -5,927,585
+     - -60.5 after the tree, -208.5 SS at global route
+     - 366,678
+     - not run
+     - 13,399
