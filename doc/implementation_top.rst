@@ -136,9 +136,12 @@ nearly half of the export buffer over the first 150 um, and each of these
 then crossed the strip (run top-span-1). The lane request registers take
 the group memory rows, which leave the slices unregistered with a budget of
 140 ps. With the second request register above its lane too, the request
-crossbar is a broadcast of each lane's 45 bits from above the lane to the
-16 banks, which puts 720 wires across any cut of the strip, whatever the
-place of the cut. The columns were 7.56 um deep at first (about 83% full);
+crossbar is a broadcast from above each lane to the 16 banks, whatever the
+place of the cut: 45 bits a lane at first (720 wires), and 23 since the
+store data follows its address on the same wires (368 wires, runs
+top-split-1 and top-split-2). Each lane's select between the two parts of
+its broadcast stands in the lane column beside the register, so that only
+the 23 wires leave it. The columns were 7.56 um deep at first (about 83% full);
 with the routed slice's views and the slice's tighter port budgets the
 placement no longer fitted them (2,224 sites short), so they are now 8.64 um
 deep (run top-int-1). The upper 2.1 um of the band is left to the crossbar gates: columns up to the SRAMs
@@ -867,6 +870,18 @@ change that (top-chain-3). What remains is the strip's own density. Its
 horizontal demand is 110 to 180% of the M2, M4 and M6 tracks in every
 10 um band, worst beside the sequencer and under the north edge, and the
 router spills onto M6 and M7 over the top 40 um of the slices.
+
+Leading the long nets over the slices with repeaters in the channels did
+not help (run top-hops-1): the climbs between the strip and the slices
+overfill M7, the one vertical layer the top has there. The strip cannot
+grow either, since the die width follows from the top's utilization and the
+2:1 outline alone (design review, "Where the strip's wires can go"). So the
+request words were narrowed instead: with the store data sent after its
+address on the same 23 wires a lane, they cross a mean cut about 554 times,
+and the overflow fell to 0.37 million tracks (top-split-2). That is still
+not zero, so the top has not been routed: its first detailed route, on the
+2.1 million tracks of overflow of top-pass-1, stopped after one pass with
+3.0 million violations and unrouted nets.
 
 Detailed routing and filler cells (``top-route``) and the final stage
 (``top-final``) follow once the global route is clean. The final stage
