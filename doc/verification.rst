@@ -64,6 +64,12 @@ until it is written again. Every row write covers all 16 lanes, so the
 component is either old or one written value. A component with an unknown
 value among them, a temporary and a dword are not checked this way.
 
+A few group memory cases allow one of two values that the model cannot
+choose between, and check the exported row themselves. After a core reset
+that cuts a store, each of its dwords must hold its old value or the stored
+one. A load issued next to a window write of its dword must read the old
+or the new value on every lane.
+
 The scoreboard matches each bundle on ``alu_operand`` against the oldest
 undelivered bundle of every wavefront and takes the one that matches, because
 the order between wavefronts is free. Texture data names its wavefront,
@@ -154,8 +160,10 @@ from ``+period_ns`` (0.7407 ns by default), ``clk_fabric`` runs at 1 ns and
    * - ``gm``
      - lane rules, bank conflicts, load after store, the window, load
        latency with and without conflicts, and of loads whose upper lanes
-       share one row behind each possible leading lane
-     - Group memory, Requests that meet on one address or resource
+       share one row behind each possible leading lane, stores of several
+       rounds and of several rows on one bank, stores and loads back to
+       back, window accesses next to stores, core resets inside a store
+     - Group memory, Requests that meet on one address or resource, Resets
    * - ``texture``
      - wrong tags, more fetches than ``FETCH_DEPTH``, a tag error landing
        a ``clk_reg`` cycle after a status write that clears it stays set
@@ -334,6 +342,43 @@ Directed cases
        keeps ``scratch``, and cuts an access at three points. The next access
        is raised in the cycle after the pin rises
      - ``reset_reg_test_mode``
+   * - a store whose lanes 0 and 1 fall on two rows of bank 0, the second
+       row above or below the first and on either half, with the other lanes
+       on banks of their own, then loads of both dwords and of their rows
+     - ``gm_store_two_rounds``
+   * - stores with two, four and 16 rows on one bank, the lanes of each row
+       interleaved with the others and on both halves, then loads of every
+       row they touched
+     - ``gm_store_rows_one_bank``
+   * - a store followed at once by a load of the same dwords, of the other
+       halves of its rows, or of other rows of the same banks, for stores of
+       one round, of two rows on bank 0 and of 16 rows on one bank
+     - ``gm_store_then_load``
+   * - stores back to back on overlapping dwords and on the other halves of
+       the same words, two stores of two rounds with their lanes swapped,
+       and a store followed at once by a load of one dword on all 16 lanes
+     - ``gm_back_to_back_stores``
+   * - two or more lanes of one store on one dword, in a store of one round,
+       in the first and in the second of four rounds on one bank, and all 16
+       lanes on one dword. The highest lane's data must be written
+     - ``gm_store_lanes_one_dword``
+   * - six sets of 24 stores and loads back to back whose lanes fall on 12
+       dwords of two banks, so that lanes share dwords and rows
+     - ``gm_store_dense_random``
+   * - a window read of the dword that the store just before it wrote in
+       its last round, raised 0 to 40 cycles after the store is accepted,
+       behind a store of 16 rows on one bank or of one round
+     - ``gm_window_after_store``
+   * - a window write, then a load of its dword on all lanes, accepted from
+       6 cycles before the request to 14 after it, and accepted while the
+       write waits behind three long stores, where it must read the new
+       value
+     - ``gm_window_write_then_load``
+   * - a core reset whose pin falls 0 to 40 cycles after a store of 16 rows
+       on one bank is accepted, or 0 to 12 cycles after a store of one
+       round. Each dword of the store holds its old or its stored value,
+       and the other halves of its rows keep theirs
+     - ``gm_reset_in_store``
 
 Coverage
 --------
@@ -505,6 +550,10 @@ Weaknesses
   idles the command word, so a slice left out of such a reset would not
   show. The ALU lanes never return a result late after a core reset.
 - The 32-bit counters never wrap within a run.
+- The register side meets a window request at a ``clk_reg`` edge, so the
+  bench cannot tell in which core cycle the core takes it. A load next to a
+  window write is held to one value only when it issues before the request
+  is raised, or when it waits with the write behind long stores.
 
 Known failures
 --------------

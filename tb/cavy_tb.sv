@@ -112,6 +112,7 @@ module cavy_tb;
 
   int dispatch_gap_pct = 0;
   bit disp_taken = 0;
+  longint last_accept_cycle = 0;
   bit check_first_accept = 1;
   bit alu_drop_early = 0;
 
@@ -119,6 +120,8 @@ module cavy_tb;
   bit exp_hold = 0;
   logic exp_waiting = 0;
   logic [ROW-1:0] exp_waiting_data;
+  bit keep_exports = 0;
+  row_t exports_seen [$];
 
   bit tex_taken = 0;
   longint tex_offer_cycle = 0;
@@ -208,6 +211,7 @@ module cavy_tb;
       exp_waiting = 0;
       if (exp_valid === 1'b1 && exp_ready === 1'b1) begin
         checked(check.take_export(exp_data));
+        if (keep_exports) exports_seen.push_back(exp_data);
         last_progress = cycle;
       end else if (exp_valid === 1'b1) begin
         exp_waiting = 1;
@@ -230,6 +234,7 @@ module cavy_tb;
           item = stim.queue.pop_front();
           if (disp_clause !== item.word) fail("dispatcher drove a different word");
           check.accept(item, cycle);
+          last_accept_cycle = cycle;
         end
         disp_taken = 1;
         last_progress = cycle;
@@ -330,6 +335,7 @@ module cavy_tb;
   logic reg_ack_before = 0;
   logic reg_req_before = 0;
   bit reg_busy = 0;
+  longint reg_raise_cycle = 0;
 
   always @(posedge clk_reg) begin
     bit quiet;
@@ -382,6 +388,7 @@ module cavy_tb;
     reg_addr = address;
     reg_wdata = wdata;
     reg_req = 1;
+    reg_raise_cycle = cycle;
     count = 0;
     forever begin
       logic ack;
@@ -1373,6 +1380,457 @@ module cavy_tb;
     if (value !== model.gm[4 * 1024 + 3]) fail("window read ignores reg_addr[1:0] wrongly");
   endtask
 
+  // ------------------------------------------------------------------
+  // group memory stores over several rounds, on rows 224 to 239 (wave 7's region)
+  localparam int STORE_WAVE = 7;
+  localparam int STORE_BASE = 7 * 1024;
+  localparam int STORE_ROWS = 16;
+  localparam int STORE_ADDRESS = 16;
+  localparam int STORE_DATA = 20;
+  localparam int STORE_LOADED = 24;
+
+  function automatic int store_dword(int bank, int row, int half);
+    return STORE_BASE + 32 * row + 16 * half + bank;
+  endfunction
+
+  function automatic row_t dword_row(int dwords [LANES]);
+    row_t row;
+    for (int l = 0; l < LANES; l++) row[DWORD*l +: DWORD] = {19'(rng.next()), 13'(dwords[l])};
+    return row;
+  endfunction
+
+  // Row half k (row k / 2, half k % 2) on all 16 banks is address pattern k,
+  // in r0 to r7 of wave 7. Every dword of the rows starts with known data.
+  task automatic store_rows_setup();
+    row_t address [COMPONENTS];
+    row_t data [COMPONENTS];
+    int dwords [LANES];
+    for (int k = 0; k < 2 * STORE_ROWS; k++) begin
+      for (int l = 0; l < LANES; l++) dwords[l] = store_dword(l, k / 2, k % 2);
+      address[k % 4] = dword_row(dwords);
+      data[k % 4] = stim.garbage_row();
+      if (k % 4 == 3) begin
+        stim.send_tex_rows(STORE_WAVE, k / 4, address);
+        stim.send_tex_rows(STORE_WAVE, 8 + k / 4, data);
+      end
+    end
+    for (int k = 0; k < 2 * STORE_ROWS; k++) stim.send_gm(STORE_WAVE, 1, k / 4, k % 4, 8 + k / 4, (k + 1) % 4);
+    wait_quiet();
+  endtask
+
+  // both halves of rows first to last on every bank, loaded and exported
+  task automatic store_rows_check(int first, int last);
+    bit [3:0] mask;
+    mask = 0;
+    for (int k = 2 * first; k <= 2 * last + 1; k++) begin
+      stim.send_gm(STORE_WAVE, 0, k / 4, k % 4, STORE_LOADED + (k / 4) % 4, k % 4);
+      mask[k % 4] = 1;
+      if (k % 4 == 3 || k == 2 * last + 1) begin
+        stim.send_exp(STORE_WAVE, STORE_LOADED + (k / 4) % 4, mask);
+        mask = 0;
+      end
+    end
+    wait_quiet();
+  endtask
+
+  // Address rows go into r16 to r19 and fresh data into r20 to r23, and all
+  // of it has landed before the words of a case are sent.
+  task automatic store_case_registers(row_t address [$]);
+    row_t rows [COMPONENTS];
+    for (int r = 0; r < 4; r++) begin
+      for (int c = 0; c < COMPONENTS; c++) begin
+        int i;
+        i = 4 * r + c;
+        rows[c] = address[i < address.size() ? i : 0];
+      end
+      stim.send_tex_rows(STORE_WAVE, STORE_ADDRESS + r, rows);
+      for (int c = 0; c < COMPONENTS; c++) rows[c] = stim.garbage_row();
+      stim.send_tex_rows(STORE_WAVE, STORE_DATA + r, rows);
+    end
+    wait_quiet();
+  endtask
+
+  // words on address row i and data row j of the case
+  function automatic void store_word(int i, int j);
+    int ac, dc;
+    ac = i % 4;
+    dc = j % 4;
+    if (dc == ac) dc = (dc + 1) % 4;
+    stim.send_gm(STORE_WAVE, 1, STORE_ADDRESS + i / 4, ac, STORE_DATA + j / 4, dc);
+  endfunction
+
+  function automatic void load_word(int i, int k);
+    stim.send_gm(STORE_WAVE, 0, STORE_ADDRESS + i / 4, i % 4, STORE_LOADED + k / 4, k % 4);
+  endfunction
+
+  // Lanes 0 and 1 on two rows of bank 0, so the store takes two rounds,
+  // with the other lanes on banks of their own. The second row is above,
+  // then below, the first, and the lanes use both halves.
+  task automatic gm_store_two_rounds();
+    row_t address [$];
+    int dwords [LANES];
+    int rows [COMPONENTS][2];
+    int halves [COMPONENTS][2];
+    $display("gm_store_two_rounds at core cycle %0d", cycle);
+    rows = '{'{0, 1}, '{2, 3}, '{5, 4}, '{6, 7}};
+    halves = '{'{0, 0}, '{1, 0}, '{0, 1}, '{1, 1}};
+    for (int c = 0; c < COMPONENTS; c++) begin
+      for (int l = 2; l < LANES; l++) dwords[l] = store_dword(l, rows[c][l % 2], c % 2);
+      for (int l = 0; l < 2; l++) dwords[l] = store_dword(0, rows[c][l], halves[c][l]);
+      address.push_back(dword_row(dwords));
+    end
+    store_case_registers(address);
+    for (int c = 0; c < COMPONENTS; c++) store_word(c, c);
+    for (int c = 0; c < COMPONENTS; c++) load_word(c, c);
+    stim.send_exp(STORE_WAVE, STORE_LOADED, 4'hF);
+    wait_quiet();
+    store_rows_check(0, 7);
+  endtask
+
+  // Stores with two, four and 16 rows on one bank, the lanes of one row
+  // interleaved with those of the others and on both halves.
+  task automatic gm_store_rows_one_bank();
+    row_t address [$];
+    int dwords [LANES];
+    $display("gm_store_rows_one_bank at core cycle %0d", cycle);
+    for (int l = 0; l < LANES; l++) dwords[l] = l < 4 ? store_dword(3, 8 + l % 2, (l / 2 + l) % 2) : store_dword(l, 8, 0);
+    address.push_back(dword_row(dwords));
+    for (int l = 0; l < LANES; l++) dwords[l] = l < 8 ? store_dword(5, 10 + l % 4, l / 4) : store_dword(l, 11, 1);
+    address.push_back(dword_row(dwords));
+    for (int l = 0; l < LANES; l++) dwords[l] = store_dword(9, l, l % 2);
+    address.push_back(dword_row(dwords));
+    for (int l = 0; l < LANES; l++) dwords[l] = store_dword(0, STORE_ROWS - 1 - l, (l / 2) % 2);
+    address.push_back(dword_row(dwords));
+    store_case_registers(address);
+    for (int c = 0; c < COMPONENTS; c++) store_word(c, c);
+    for (int c = 0; c < COMPONENTS; c++) load_word(c, c);
+    stim.send_exp(STORE_WAVE, STORE_LOADED, 4'hF);
+    wait_quiet();
+    store_rows_check(0, STORE_ROWS - 1);
+  endtask
+
+  // Each store is followed at once by a load: of the same dwords, of the
+  // other halves of its rows, and of other rows of the same banks, for
+  // stores of one round, of two rows on bank 0 and of 16 rows on bank 7.
+  task automatic gm_store_then_load();
+    row_t address [$];
+    int dwords [LANES];
+    int pairs [6][2];
+    $display("gm_store_then_load at core cycle %0d", cycle);
+    for (int l = 0; l < LANES; l++) dwords[l] = store_dword(l, 12, 0);
+    address.push_back(dword_row(dwords));
+    for (int l = 0; l < LANES; l++) dwords[l] = store_dword(l, 12, 1);
+    address.push_back(dword_row(dwords));
+    for (int l = 0; l < LANES; l++) dwords[l] = store_dword(l, 14, 0);
+    address.push_back(dword_row(dwords));
+    for (int l = 0; l < LANES; l++) dwords[l] = l < 2 ? store_dword(0, 13 + l, 1) : store_dword(l, 13, 1);
+    address.push_back(dword_row(dwords));
+    for (int l = 0; l < LANES; l++) dwords[l] = l < 2 ? store_dword(0, 15 - 3 * l, l) : store_dword(l, 15, 0);
+    address.push_back(dword_row(dwords));
+    for (int l = 0; l < LANES; l++) dwords[l] = store_dword(7, l, l % 2);
+    address.push_back(dword_row(dwords));
+    for (int l = 0; l < LANES; l++) dwords[l] = store_dword(7, l, 1 - l % 2);
+    address.push_back(dword_row(dwords));
+    store_case_registers(address);
+    // store address row, load address row
+    pairs = '{'{0, 0}, '{1, 0}, '{0, 2}, '{3, 3}, '{3, 4}, '{5, 6}};
+    for (int p = 0; p < 6; p++) begin
+      store_word(pairs[p][0], p);
+      load_word(pairs[p][1], p);
+      stim.send_exp(STORE_WAVE, STORE_LOADED + p / 4, 4'(1 << (p % 4)));
+    end
+    store_word(6, 14);
+    load_word(5, 8);
+    store_word(5, 15);
+    load_word(6, 9);
+    stim.send_exp(STORE_WAVE, STORE_LOADED + 2, 4'h3);
+    wait_quiet();
+    store_rows_check(0, STORE_ROWS - 1);
+  endtask
+
+  // Stores back to back on overlapping dwords and on the other halves of
+  // the same words, two stores of two rounds with their lanes swapped, and
+  // a store followed at once by a load of one dword with all 16 lanes.
+  task automatic gm_back_to_back_stores();
+    row_t address [$];
+    int dwords [LANES];
+    $display("gm_back_to_back_stores at core cycle %0d", cycle);
+    for (int l = 0; l < LANES; l++) dwords[l] = store_dword(l, 2, 0);
+    address.push_back(dword_row(dwords));
+    for (int l = 0; l < LANES; l++) dwords[l] = store_dword((l + 8) % 16, 2, l / 8);
+    address.push_back(dword_row(dwords));
+    for (int l = 0; l < LANES; l++) dwords[l] = store_dword(l, 2, 1);
+    address.push_back(dword_row(dwords));
+    for (int l = 0; l < LANES; l++) dwords[l] = l < 2 ? store_dword(4, 3 + l, 0) : store_dword(l, 3, 1);
+    address.push_back(dword_row(dwords));
+    for (int l = 0; l < LANES; l++) dwords[l] = l < 2 ? store_dword(4, 4 - l, 0) : store_dword(l, 4, 1);
+    address.push_back(dword_row(dwords));
+    for (int l = 0; l < LANES; l++) dwords[l] = store_dword(l, 5, l % 2);
+    address.push_back(dword_row(dwords));
+    for (int l = 0; l < LANES; l++) dwords[l] = store_dword(6, 5, 0);
+    address.push_back(dword_row(dwords));
+    for (int l = 0; l < LANES; l++) dwords[l] = store_dword(10, l, 0);
+    address.push_back(dword_row(dwords));
+    for (int l = 0; l < LANES; l++) dwords[l] = store_dword(10, STORE_ROWS - 1, 0);
+    address.push_back(dword_row(dwords));
+    for (int l = 0; l < LANES; l++) dwords[l] = store_dword(10, 0, 0);
+    address.push_back(dword_row(dwords));
+    store_case_registers(address);
+
+    for (int i = 0; i < 3; i++) store_word(i, i);
+    load_word(0, 0);
+    load_word(2, 1);
+    store_word(3, 3);
+    store_word(4, 4);
+    store_word(3, 5);
+    load_word(3, 2);
+    load_word(4, 3);
+    stim.send_exp(STORE_WAVE, STORE_LOADED, 4'hF);
+    store_word(5, 6);
+    load_word(6, 4);
+    store_word(7, 7);
+    load_word(8, 5);
+    store_word(7, 8);
+    load_word(9, 6);
+    stim.send_exp(STORE_WAVE, STORE_LOADED + 1, 4'h7);
+    wait_quiet();
+    store_rows_check(0, STORE_ROWS - 1);
+  endtask
+
+  // Two or more lanes of one store on one dword, the highest winning: in a
+  // store of one round, in the second of four rounds on bank 6, in the
+  // first of four, and all 16 lanes on one dword.
+  task automatic gm_store_lanes_one_dword();
+    row_t address [$];
+    int dwords [LANES];
+    $display("gm_store_lanes_one_dword at core cycle %0d", cycle);
+    for (int l = 0; l < LANES; l++) dwords[l] = (l == 4 || l == 11) ? store_dword(2, 6, 1) : store_dword(l, 6, 0);
+    address.push_back(dword_row(dwords));
+    for (int l = 0; l < LANES; l++) dwords[l] = store_dword(l, 8, 1);
+    dwords[0] = store_dword(6, 8, 0);
+    dwords[3] = store_dword(6, 9, 1);
+    dwords[9] = store_dword(6, 9, 1);
+    dwords[15] = store_dword(6, 9, 1);
+    dwords[5] = store_dword(6, 10, 0);
+    dwords[12] = store_dword(6, 9, 0);
+    dwords[13] = store_dword(6, 11, 1);
+    address.push_back(dword_row(dwords));
+    for (int l = 0; l < LANES; l++) dwords[l] = store_dword(l, 13, 1);
+    dwords[1] = store_dword(6, 12, 0);
+    dwords[14] = store_dword(6, 12, 0);
+    dwords[2] = store_dword(6, 14, 1);
+    dwords[15] = store_dword(6, 15, 0);
+    address.push_back(dword_row(dwords));
+    for (int l = 0; l < LANES; l++) dwords[l] = store_dword(8, 7, 1);
+    address.push_back(dword_row(dwords));
+    store_case_registers(address);
+    for (int c = 0; c < COMPONENTS; c++) store_word(c, c);
+    for (int c = 0; c < COMPONENTS; c++) load_word(c, c);
+    stim.send_exp(STORE_WAVE, STORE_LOADED, 4'hF);
+    wait_quiet();
+    store_rows_check(6, 15);
+  endtask
+
+  // Back-to-back words of one wavefront, each lane on one of 12 dwords
+  // (banks 12 and 13, rows 0 to 2, both halves), so that lanes share
+  // dwords and rows and every bank takes several rows.
+  task automatic gm_store_dense_random();
+    $display("gm_store_dense_random at core cycle %0d", cycle);
+    for (int round = 0; round < 6; round++) begin
+      row_t address [$];
+      int dwords [LANES];
+      int loads;
+      for (int i = 0; i < 16; i++) begin
+        for (int l = 0; l < LANES; l++) dwords[l] = store_dword(12 + rng.below(2), rng.below(3), rng.below(2));
+        address.push_back(dword_row(dwords));
+      end
+      store_case_registers(address);
+      loads = 0;
+      for (int i = 0; i < 24; i++) begin
+        if (rng.chance(55)) begin
+          store_word(rng.below(16), rng.below(16));
+        end else begin
+          load_word(rng.below(16), loads % 16);
+          stim.send_exp(STORE_WAVE, STORE_LOADED + (loads % 16) / 4, 4'(1 << (loads % 4)));
+          loads++;
+        end
+      end
+      wait_quiet();
+    end
+    store_rows_check(0, 2);
+  endtask
+
+  // A window read of the dword that the store just before it wrote in its
+  // last round, raised every second cycle from 0 to 40 cycles after the
+  // store is accepted, so that it waits for the store's credit or arrives
+  // as the credit returns. The store covers 16 rows of bank 11, or one row
+  // of every bank behind such a store (0 to 30 cycles), so that the read
+  // also waits for a store of one round.
+  task automatic gm_window_after_store();
+    row_t address [$];
+    int dwords [LANES];
+    int last [2];
+    $display("gm_window_after_store at core cycle %0d", cycle);
+    for (int l = 0; l < LANES; l++) dwords[l] = store_dword(11, l, l % 2);
+    address.push_back(dword_row(dwords));
+    last[0] = dwords[LANES-1];
+    for (int l = 0; l < LANES; l++) dwords[l] = store_dword(l, 7, 1);
+    address.push_back(dword_row(dwords));
+    last[1] = dwords[6];
+    store_case_registers(address);
+    for (int kind = 0; kind < 2; kind++)
+      for (int delay = 0; delay <= 40 - 10 * kind; delay += 2) begin
+        if (kind == 1) store_word(0, 5 + delay % 11);
+        store_word(kind, 4 + delay % 12);
+        wait_dispatched();
+        wait_cycles(delay);
+        window_check(last[kind]);
+        if (!model.gm_known[last[kind]]) fail("window read after a store: dword not known to the model");
+        wait_quiet(10);
+      end
+  endtask
+
+  // A window write, then a load of its dword on all 16 lanes, accepted from
+  // 6 cycles before the write request is raised to 14 after. The register
+  // side meets the request at a clk_reg edge, so the bench cannot tell which
+  // of the two the core takes first. Every lane must read the old or the new
+  // value, and a load accepted two or more cycles before the request issues
+  // first and must read the old one.
+  //
+  // In the last four passes the write waits behind three stores of 16 rows,
+  // and the load is accepted 40 cycles after the request, by which time the
+  // core has taken it. The load then goes right behind the write and must
+  // read the new value.
+  task automatic gm_window_write_then_load();
+    row_t address [$];
+    int dwords [LANES];
+    int dword;
+    int news;
+    $display("gm_window_write_then_load at core cycle %0d", cycle);
+    dword = store_dword(5, 9, 1);
+    for (int l = 0; l < LANES; l++) dwords[l] = dword;
+    address.push_back(dword_row(dwords));
+    for (int s = 0; s < 3; s++) begin
+      for (int l = 0; l < LANES; l++) dwords[l] = store_dword(13, l, s % 2);
+      address.push_back(dword_row(dwords));
+    end
+    store_case_registers(address);
+    news = 0;
+    keep_exports = 1;
+    for (int offset = -6; offset <= 18; offset += offset < 14 ? 2 : 1) begin
+      bit [31:0] old_value, new_value, seen;
+      bit waits;
+      longint accepted;
+      int lead;
+      waits = offset > 14;
+      old_value = rng.next();
+      new_value = ~old_value;
+      window_write(dword, old_value);
+      wait_quiet(10);
+      exports_seen.delete();
+      @(posedge clk_core);
+      if (waits)
+        for (int s = 0; s < 3; s++) store_word(1 + s, 4 + s + offset % 4);
+      wait_dispatched();
+      model.gm_known[dword] = 0;
+      fork
+        begin
+          if (offset < 0) wait_cycles(-offset);
+          reg_write_word(window_address(dword), new_value);
+        end
+        begin
+          wait_cycles(waits ? 40 : offset > 0 ? offset : 0);
+          load_word(0, 0);
+          wait_dispatched();
+          accepted = last_accept_cycle;
+          stim.send_exp(STORE_WAVE, STORE_LOADED, 4'h1);
+        end
+      join
+      wait_quiet(10);
+      model.window_write(dword, new_value);
+      lead = int'(accepted - reg_raise_cycle);
+      seen = exports_seen[0][31:0];
+      for (int l = 1; l < LANES; l++)
+        if (exports_seen[0][DWORD*l +: DWORD] !== seen) fail("load of one dword read two values on its lanes");
+      if (seen !== old_value && seen !== new_value)
+        fail($sformatf("load next to a window write read %h, neither %h nor %h", seen, old_value, new_value));
+      if (lead <= -2 && seen !== old_value)
+        fail($sformatf("load accepted %0d cycles before a window write request read the new value", -lead));
+      if (waits && seen !== new_value)
+        fail($sformatf("load accepted %0d cycles after a window write request that waited read the old value", lead));
+      news += seen === new_value;
+    end
+    keep_exports = 0;
+    $display("loads next to a window write: %0d of 15 read the new value", news);
+  endtask
+
+  // A core reset cuts a store in its rounds: 16 rows of bank 14, or one row
+  // of every bank, with the reset pin falling 0 to 40 cycles (12 for one
+  // row) after the store is accepted. Each dword of the store then holds its
+  // old value or the stored one, and the other half of each of its rows
+  // keeps its value.
+  task automatic gm_reset_in_store();
+    row_t address [$];
+    int dwords [2][LANES];
+    string kinds [2];
+    $display("gm_reset_in_store at core cycle %0d", cycle);
+    kinds = '{"16 rows of one bank", "one row of every bank"};
+    for (int l = 0; l < LANES; l++) dwords[0][l] = store_dword(14, l, l % 2);
+    address.push_back(dword_row(dwords[0]));
+    for (int l = 0; l < LANES; l++) dwords[1][l] = store_dword(l, 10, 0);
+    address.push_back(dword_row(dwords[1]));
+    for (int kind = 0; kind < 2; kind++) begin
+      int other [LANES];
+      for (int l = 0; l < LANES; l++) other[l] = dwords[kind][l] ^ 16;
+      address.push_back(dword_row(other));
+    end
+    store_case_registers(address);
+    keep_exports = 1;
+    for (int kind = 0; kind < 2; kind++) begin
+      int cut [3];
+      cut = '{0, 0, 0};
+      for (int delay = 0; delay <= (kind == 0 ? 40 : 12); delay++) begin
+        bit [31:0] old_value [LANES];
+        row_t data;
+        int data_comp, written;
+        stim.send_tex(STORE_WAVE, STORE_DATA, 4'hF);
+        wait_quiet(10);
+        data_comp = 2 + delay % 2;
+        data = model.regs[STORE_WAVE][STORE_DATA][data_comp];
+        for (int l = 0; l < LANES; l++) old_value[l] = model.gm[dwords[kind][l]];
+        store_word(kind, data_comp);
+        wait_dispatched();
+        wait_cycles(delay);
+        pulse_core_reset(1 + delay % 2);
+        wait_core_out_of_reset();
+        wait_quiet(10);
+
+        exports_seen.delete();
+        load_word(kind, 0);
+        load_word(2 + kind, 1);
+        stim.send_exp(STORE_WAVE, STORE_LOADED, 4'h3);
+        wait_quiet(10);
+        written = 0;
+        for (int l = 0; l < LANES; l++) begin
+          bit [31:0] seen;
+          seen = exports_seen[0][DWORD*l +: DWORD];
+          written += seen === data[DWORD*l +: DWORD];
+          if (seen !== old_value[l] && seen !== data[DWORD*l +: DWORD])
+            fail($sformatf("store cut by a core reset %0d cycles in: lane %0d dword %0d holds %h, neither %h nor %h",
+                           delay, l, dwords[kind][l], seen, old_value[l], data[DWORD*l +: DWORD]));
+          model.write_gm(dwords[kind][l], seen, 1);
+        end
+        model.write_reg(STORE_WAVE, STORE_LOADED, 0, exports_seen[0], 1);
+        model.checkpoint();
+        cut[written == 0 ? 0 : written == LANES ? 2 : 1]++;
+      end
+      $display("store on %s cut by a core reset: none written %0d times, some %0d, all %0d",
+               kinds[kind], cut[0], cut[1], cut[2]);
+    end
+    keep_exports = 0;
+    store_rows_check(0, STORE_ROWS - 1);
+  endtask
+
   task automatic gm_random();
     stim.mix_alu = 30;
     stim.mix_tex = 15;
@@ -1391,6 +1849,16 @@ module cavy_tb;
     gm_latency_with_conflicts();
     gm_shared_row_leaders();
     gm_window();
+    store_rows_setup();
+    gm_store_two_rounds();
+    gm_store_rows_one_bank();
+    gm_store_then_load();
+    gm_back_to_back_stores();
+    gm_store_lanes_one_dword();
+    gm_store_dense_random();
+    gm_window_after_store();
+    gm_window_write_then_load();
+    gm_reset_in_store();
     gm_random();
     check_registers("gm");
   endtask
