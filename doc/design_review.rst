@@ -262,6 +262,15 @@ would take 1,393 wires against the 1,255 tracks of a cut through an SRAM
      - A window request follows the same move rule as a word; a test reads
        through the window the dword that the word before it stored.
 
+Directed testbench cases of the ``gm`` run cover the findings: R7 by
+``gm_store_two_rounds``, R8 by ``gm_store_rows_one_bank``, R9 by
+``gm_store_then_load``, R10 by ``gm_back_to_back_stores`` with
+``gm_store_then_load``, and R11 by ``gm_window_after_store`` and
+``gm_window_write_then_load``. ``gm_store_lanes_one_dword``,
+``gm_store_dense_random`` and ``gm_reset_in_store`` cover the cases that the
+review found sound. Of these, ``gm_window_write_then_load`` has not yet been
+seen to fail on a faulty design.
+
 The budget reading proposed a better split within the same two cycles: the
 13 address bits and data bits 9:0 in the first cycle, bits 31:10 in the
 second on the address wires, which are free then. That saves 352 wires at a
