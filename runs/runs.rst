@@ -620,3 +620,14 @@ top-chain-4).
      - 366,678
      - not run
      - 13,399
+   * - top-split-3
+     - 2026-12-22
+     - 984f5fd
+     - top
+     - detailed route, first pass only; extraction refused it
+     - -2,868.0 at global route (placed -1,554.3)
+     - -5,957,592
+     - -66.0 after the tree, -209.1 SS at global route
+     - 361,608
+     - 702,882 after the first pass
+     - 13,332
