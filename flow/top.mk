@@ -122,15 +122,13 @@ top-grt: top-cts
 	  $(CAVY_ROOT)/flow/top/prepare.tcl $(CAVY_ROOT)/flow/top/grt.tcl $(CAVY_ROOT)/flow/top/grt_report.tcl \
 	  $(CAVY_ROOT)/flow/common/congestion_picture.py $(CAVY_ROOT)/flow/top/net_spans.tcl $(TOP_HOOKS)
 
-# detailed route and filler cells, after a global route without overflow
-# While signoff/pending lists the overflow, the route still runs, so that
-# the level reaches GDS and sign-off. The router then gives up after its
-# first pass and leaves its violations in the database, which
-# signoff/pending lists too.
+# detailed route and filler cells, only after a global route without
+# overflow
+# With overflow the router stops after its first pass, and its shorts stop
+# the extraction of the stage's report (runs top-pass-1, top-split-3).
 TOP_ROUTE := $(TOP_BUILD)/route
 top-route: top-grt
 	@grep -q '^total_overflow 0$$' $(TOP_GRT)/reports/grt_overflow.txt || \
-	  grep -q '^cavy_rf_route_overflow[[:space:]]' $(CAVY_ROOT)/signoff/pending || \
 	  { echo "top-route: global route overflows ($$(tail -n 1 $(TOP_GRT)/reports/grt_overflow.txt)), see $(TOP_GRT)/reports" >&2; exit 1; }
 	@$(STAGE) $(TOP_ROUTE) '$(TOP_PNR_FLOW)' '\
 	  cp $(TOP_GRT)/5_1_grt.odb $(TOP_GRT)/5_1_grt.sdc $(TOP_ROUTE)/ && \
