@@ -631,3 +631,14 @@ top-chain-4).
      - 361,608
      - 702,882 after the first pass
      - 13,332
+   * - top-flat-2
+     - 2026-12-22
+     - the database of top-split-3 with the slice of slice-signoff-3
+     - top and slices, flat
+     - placement (estimated parasitics, ideal clocks)
+     - -1,554.3 (level's own -1,554.3)
+     - not recorded
+     - +1.6 FF
+     - not run
+     - not run
+     - not run
