@@ -415,6 +415,11 @@ branches at each level. What was not reached is listed in
      - 442 of 442 (100%)
      - ``--only lock,design,bench,mutants,coverage`` on 4905549 with the
        bench changes
+   * - top, with the split store data and its nine cases
+     - 1,136 of 1,136 (100%)
+     - 443 of 443 (100%)
+     - ``make signoff-function`` (lock, design, bench, mutants, coverage)
+       on 984f5fd
    * - slice, bench of 4905549
      - 99 of 102 (97.1%)
      - 18 of 19 (94.7%)
@@ -475,6 +480,10 @@ each level, and needs 26 and 14 of them caught.
      - 18 of 20
    * - top
      - with the return chains and the selects per pair
+     - 28 of 30
+     - 18 of 20
+   * - top
+     - with the split store data and its nine cases (984f5fd)
      - 28 of 30
      - 18 of 20
    * - slice

@@ -8,9 +8,9 @@ hold is not repaired. Overflow is the global router's, DRC the detailed
 router's. Area is standard-cell area without taps and fill.
 
 The slice's RTL is frozen at commit a70fe7a (2026-12-21), the RTL of the
-signed-off slice (slice-signoff-2). The top's RTL is not frozen: its group
-memory crossbars are still being rebuilt for the layout (top-chain-1 and
-top-chain-4).
+signed-off slice (slice-signoff-3). The top's RTL is not frozen: its group
+memory crossbars are still being rebuilt for the layout (top-chain-1,
+top-chain-4 and top-split-1).
 
 .. list-table::
    :header-rows: 1
