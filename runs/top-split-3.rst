@@ -58,3 +58,20 @@ So the top still has no GDS and no whole sign-off run. A route that its own
 extraction refuses would give sign-off nothing to time, and its DRC and LVS
 would only count the shorts; the first whole run waits for a global route
 without overflow.
+
+A finer delay at the slices' clock pins
+---------------------------------------
+
+The hook that centres each slice's clock pin among its registers had only
+small buffers to choose from. Slices 0 and 3 came 12 ps past the middle of
+their registers with one of them and further before it without. With the
+strong buffers (BUFx6f, BUFx8, BUFx12f) among the choices, which add the
+smallest steps, ``make top-cts`` and ``make check-clock-pins`` on the same
+placement give::
+
+  slice        pin_ps insert_ps   mean_ps registers  early_ps   late_ps
+  u_slice0      327.7     359.6     687.3      1291     668.3     700.2
+  u_slice3      328.5     359.6     688.0      1423     670.9     703.4
+  PASS  clock_pins: skew 19.0 ps, at most 30 ps
+
+Setup after the tree is -1,577.9 ps and hold -66.0 ps, as before.

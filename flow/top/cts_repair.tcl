@@ -314,8 +314,12 @@ remove_idle_clock_buffers $block
 # Each slice's clock pin goes to the middle of its registers' arrivals, by
 # the chain of up to two buffers that comes closest. A chain from an earlier
 # call is taken out first.
+# The strong buffers add the smallest steps: with the small ones alone, the
+# slices at the die's ends came 12 ps past the middle of their registers'
+# arrivals with one buffer and further before it without (run top-split-3).
 proc center_slice_clocks {block talkers insertion} {
-  set delay_cells {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R}
+  set delay_cells {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R
+    BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
   set chains [lmap cell $delay_cells { list $cell }]
   foreach first $delay_cells {
     foreach second $delay_cells { lappend chains [list $first $second] }
