@@ -712,8 +712,8 @@ stronger clock gate or leaf buffer on the latest, a weaker one on the
 earliest, or feeding a late gate's clock one level higher up, keeping a move
 only where the spread shrinks. The clock gates are barred from the repairs,
 so every one of them starts as the weakest RVT gate. Each slice's clock pin
-then gets the chain of up to two small buffers that puts it nearest the
-middle of its registers' arrivals. Both steps run again after the hold
+then gets the chain of up to two buffers that puts it nearest the middle of
+its registers' arrivals, the strong buffers giving the smallest steps. Both steps run again after the hold
 repair, whose cells move the clocks by a few ps.
 
 After the tree the constraints are read again with the tree built, so that
@@ -732,7 +732,8 @@ nets that no repair may touch.
      - top-cts-3
    * - Skew at the slices' clock pins (``check-clock-pins``)
      - 205.8 ps
-     - 24.3 ps
+     - 24.3 ps (19.0 ps with the finer delays on the placement of
+       top-split-3)
    * - Slice clock with insertion, against its registers
      - 661 to 678 ps, against 708 to 884 ps
      - 673 to 678 ps, against 652 to 693 ps
