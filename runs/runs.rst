@@ -642,3 +642,14 @@ top-chain-4 and top-split-1).
      - not run
      - not run
      - not run
+   * - top-split-4
+     - 2026-12-22
+     - ec4134d
+     - top
+     - global route
+     - -2,951.2 (placed -1,554.3)
+     - -6,069,053
+     - -66.0 after the tree, -241.1 SS at global route
+     - 398,477
+     - not run
+     - 13,381

@@ -75,3 +75,8 @@ placement give::
   PASS  clock_pins: skew 19.0 ps, at most 30 ps
 
 Setup after the tree is -1,577.9 ps and hold -66.0 ps, as before.
+
+The global route after this tree (commit ec4134d, row top-split-4 of the
+runs table) has 398,477 tracks of overflow against 361,608, with WNS
+-2,951.2 ps and hold -241.1 ps at SS: the tree changed by a few buffers, and
+the global route of a strip this full moves by a tenth under such changes.
