@@ -122,19 +122,25 @@ top-grt: top-cts
 	  $(CAVY_ROOT)/flow/top/prepare.tcl $(CAVY_ROOT)/flow/top/grt.tcl $(CAVY_ROOT)/flow/top/grt_report.tcl \
 	  $(CAVY_ROOT)/flow/common/congestion_picture.py $(CAVY_ROOT)/flow/top/net_spans.tcl $(TOP_HOOKS)
 
-# detailed route and filler cells, only after a global route without
-# overflow
-# With overflow the router stops after its first pass, and its shorts stop
-# the extraction of the stage's report (runs top-pass-1, top-split-3).
+# detailed route and filler cells
+# A global route with overflow goes on to detailed routing only while
+# signoff/pending lists that overflow, so that the level still reaches GDS
+# and a whole sign-off run. Such a route is dense with shorts, which
+# extraction refuses (runs top-pass-1, top-split-3), so its stage report
+# times it with placement wires and its final report is allowed to stop at
+# extraction once the final DEF and netlist are written.
 TOP_ROUTE := $(TOP_BUILD)/route
+TOP_OVERFLOW_LISTED = grep -q '^cavy_rf_route_overflow[[:space:]]' $(CAVY_ROOT)/signoff/pending
+TOP_ROUTE_CLEAN = grep -qx "total_overflow 0" $(TOP_GRT)/reports/grt_overflow.txt
 top-route: top-grt
-	@grep -q '^total_overflow 0$$' $(TOP_GRT)/reports/grt_overflow.txt || \
+	@grep -q '^total_overflow 0$$' $(TOP_GRT)/reports/grt_overflow.txt || $(TOP_OVERFLOW_LISTED) || \
 	  { echo "top-route: global route overflows ($$(tail -n 1 $(TOP_GRT)/reports/grt_overflow.txt)), see $(TOP_GRT)/reports" >&2; exit 1; }
 	@$(STAGE) $(TOP_ROUTE) '$(TOP_PNR_FLOW)' '\
+	  wires=extracted; $(TOP_ROUTE_CLEAN) || wires=placement; \
 	  cp $(TOP_GRT)/5_1_grt.odb $(TOP_GRT)/5_1_grt.sdc $(TOP_ROUTE)/ && \
 	  $(call top_flow,$(TOP_ROUTE)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(TOP_ROUTE)/flow.log 2>&1 && \
 	  $(call top_def,$(TOP_ROUTE),5_route) >> $(TOP_ROUTE)/flow.log 2>&1 && \
-	  $(call top_report,$(TOP_ROUTE)/5_route.odb,$(TOP_ROUTE)/reports,0,extracted) && \
+	  $(call top_report,$(TOP_ROUTE)/5_route.odb,$(TOP_ROUTE)/reports,0,$$wires) && \
 	  $(call top_picture,$(TOP_ROUTE)/5_route)' \
 	  $(TOP_GRT)/stamp $(TOP_CONFIG) $(TOP_SDC) $(CAVY_ROOT)/tools/flow.mk $(TOP_HOOKS)
 
@@ -145,7 +151,10 @@ TOP_FINAL := $(TOP_BUILD)/final
 top-final: top-route
 	@$(STAGE) $(TOP_FINAL) '$(TOP_PNR_FLOW)' '\
 	  cp $(TOP_ROUTE)/5_route.odb $(TOP_ROUTE)/5_route.sdc $(TOP_FINAL)/ && \
-	  $(call top_flow,$(TOP_FINAL)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report > $(TOP_FINAL)/flow.log 2>&1 && \
+	  { $(call top_flow,$(TOP_FINAL)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report > $(TOP_FINAL)/flow.log 2>&1 || \
+	    { ! $(TOP_ROUTE_CLEAN) && grep -q RCX-0577 $(TOP_FINAL)/flow.log $(TOP_FINAL)/logs/6_report.log && \
+	      [ -f $(TOP_FINAL)/6_final.def ] && [ -f $(TOP_FINAL)/6_final.v ] && \
+	      echo "top-final: extraction refused the routed layout; DEF and netlist written" >> $(TOP_FINAL)/flow.log; }; } && \
 	  cp $(TOP_FINAL)/6_final.def $(TOP_FINAL)/cavy_rf.def && \
 	  cp $(TOP_FINAL)/6_final.v $(TOP_FINAL)/cavy_rf.v' \
 	  $(TOP_ROUTE)/stamp $(TOP_CONFIG) $(TOP_SDC) $(CAVY_ROOT)/tools/flow.mk
