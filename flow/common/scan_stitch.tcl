@@ -199,7 +199,7 @@ proc scan::buffer_tree {net master fanout prefix} {
     foreach group [scan::groups $loads $fanout] {
       set name ${prefix}_${level}_$index
       set buffer [odb::dbInst_create $block $master $name]
-      set leaf [odb::dbNet_create $block $name]
+      set leaf [odb::dbNet_create $block ${name}_net]
       set xs [lmap load $group { lindex $load 1 }]
       set ys [lmap load $group { lindex $load 2 }]
       set x [expr {int(([tcl::mathop::+ {*}$xs]) / [llength $xs])}]

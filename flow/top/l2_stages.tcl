@@ -65,7 +65,8 @@ dict for {bit flop} $first_stage {
   set net [$output getNet]
   set name "l2_repeater_$bit"
   set buffer [odb::dbInst_create $block $repeater $name]
-  set driven [odb::dbNet_create $block $name]
+  # A net may not share its instance's name, or netlist readers refuse it.
+  set driven [odb::dbNet_create $block "l2_hop_$bit"]
   foreach load [::plan::loads_of $output] {
     $load disconnect
     $load connect $driven
