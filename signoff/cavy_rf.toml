@@ -45,6 +45,47 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
+[[allow]]
+what = "unread_input"
+names = ["disp_clause[126]", "disp_clause[127]", "reg_addr[0]", "reg_addr[1]"]
+reason = "clause word bits 127:126 are reserved in the ALU bundle and used by no other word type, and the register port takes byte addresses of 32-bit registers, so it ignores reg_addr bits 1:0 (Cavy-RF specification, \"Clause words\"; Cavy-RF interface, \"Top ports\")"
+
+# clock domain crossings
+# The register port hands each access between clk_reg and clk_core by a
+# four-phase request and acknowledge (Cavy-RF specification, "Register
+# port"), and each domain's reset enters through its own synchronizer.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_regs.core_abort", "u_core_regs.core_acknowledge", "u_reg_port.abort_acknowledge", "u_reg_port.core_request"]
+reason = "request, acknowledge, abort and the abort's acknowledge of the register port, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.core_address", "u_reg_port.core_write", "u_reg_port.core_wdata"]
+reason = "held stable by the register side while its request is up; the core loads them only on the rising edge of the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_regs.core_rdata"]
+reason = "held stable by the core while its acknowledge is up; the register side loads it only on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n"]
+to = ["op_valid_clear_q*", "slice_reset_q*", "reset_sequencer_q", "reset_memory_q", "reset_history*", "u_slice*.rst_core_n"]
+reason = "these paths pass only the test_mode bypass muxes of the core reset, which select the pin in test mode alone; in func test_mode is 0 and the registers load the synchronizer's first stage (cavy_reset_sync)"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_fabric_n", "rst_reg_n"]
+reason = "each domain's reset pin into the first stage of its reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_slice*.scan_in"]
+reason = "scan data, shifted only in mode shift; in func scan_en is 0, so the slices' first scan flops take their functional input and ignore scan_in"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
