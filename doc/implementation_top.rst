@@ -758,9 +758,10 @@ where these layers carry straight runs with no cell or pin to reach
 (``flow/top/grt.tcl``). It has 30 rounds against congestion. Its result is
 kept even with overflow, so that the congestion can be judged
 (``build/cavy_rf/grt/reports/grt_overflow.txt`` and
-``5_1_grt_congestion.png``). ``make top-route`` starts detailed routing only
-when the global route has no overflow at all. Note that the layer table
-counts the share kept back as use.
+``5_1_grt_congestion.png``). ``make top-route`` starts detailed routing
+when the global route has no overflow, or while ``signoff/pending`` lists
+that overflow (below). Note that the layer table counts the share kept back
+as use.
 
 .. image:: images/cavy_rf_congestion.png
    :width: 600
@@ -897,10 +898,30 @@ not zero, so the top has not been routed: its first detailed route, on the
 2.1 million tracks of overflow of top-pass-1, stopped after one pass with
 3.0 million violations and unrouted nets.
 
+Narrowing the crossbars further is not what the strip needs first (run
+top-narrow-1). Scratch netlists that kept 16 bits of each return chain, and
+12 of the 23 broadcast wires of each lane, gave overflows from 0.29 to 1.40
+million tracks, against 0.40 million for the committed RTL, and the
+strip's horizontal use rose by up to 27% in one of them. The placer and the
+repairs laid the strip out differently in each run: repair buffers crowded
+the west block in one, and the grant group took half as many crossings
+again in another. The placer's routability mode off gave 0.59 million on
+the committed RTL. The placement of the strip, not the count of its wires,
+decides the route, and it has to be held by the floorplan before a
+narrower crossbar can be judged.
+
 Detailed routing and filler cells (``top-route``) and the final stage
-(``top-final``) follow once the global route is clean. The final stage
-writes ``build/cavy_rf/final/cavy_rf.def``, the netlist ``cavy_rf.v`` and
-``cavy_rf.gds``. The GDS takes in the slice's routed GDS from
-``build/cavy_slice/final/cavy_slice.gds`` and fails while that file is
+(``top-final``) write ``build/cavy_rf/final/cavy_rf.def``, the netlist
+``cavy_rf.v`` and ``cavy_rf.gds``. The GDS takes in the slice's routed GDS
+from ``build/cavy_slice/final/cavy_slice.gds`` and fails while that file is
 missing. The kit has no layout of ``fakeram_256x64``, so the SRAM cells stay
 empty in the GDS, and sign-off takes them as black boxes.
+
+Because three different attempts (the return chains, the lane columns with
+narrow pin channels, and the split store data) have not cleared the
+overflow, these stages run on it while ``signoff/pending`` lists it, so that
+the top reaches GDS and a whole sign-off run. Such a route is not a
+layout in any useful sense: the router stops after its first pass (735,121
+violations in top-release-1), the stage report times it with placement
+wires because the flow's extraction refuses its shorts, and the final
+report stops at that extraction once the DEF and netlist are written.

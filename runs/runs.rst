@@ -8,9 +8,11 @@ hold is not repaired. Overflow is the global router's, DRC the detailed
 router's. Area is standard-cell area without taps and fill.
 
 The slice's RTL is frozen at commit a70fe7a (2026-12-21), the RTL of the
-signed-off slice (slice-signoff-3). The top's RTL is not frozen: its group
-memory crossbars are still being rebuilt for the layout (top-chain-1,
-top-chain-4 and top-split-1).
+signed-off slice (slice-signoff-3). The top's RTL is frozen at commit
+73208e0 (2026-12-22), with the testbench of 19cf3da: narrower crossbars
+were tried on scratch copies and gave no steady gain (top-narrow-1), so no
+run calls for another change now. From here on an RTL change names the
+report, review or failing test that calls for it in its commit.
 
 .. list-table::
    :header-rows: 1
@@ -653,3 +655,36 @@ top-chain-4 and top-split-1).
      - 398,477
      - not run
      - 13,381
+   * - top-narrow-1
+     - 2026-12-22
+     - 38a68d1 with scratch RTL or settings
+     - top
+     - global route, four trials
+     - -439.4 to -1,520.1 placed
+     - not recorded
+     - not recorded
+     - 289,759 to 1,404,166
+     - not run
+     - 12,760 to 15,057
+   * - top-release-1
+     - 2026-12-22
+     - 4fcff61
+     - top
+     - detailed route, first pass only; GDS; whole sign-off, SIGNOFF FAIL
+     - -2,737.8 at sign-off (placed -1,554.3)
+     - -4,913,000 at sign-off
+     - -83.2 SS, -81.2 FF at sign-off
+     - 398,477
+     - 735,121 after the first pass
+     - 13,381
+   * - top-flat-3
+     - 2026-12-22
+     - the sign-off databases of top-release-1 and slice-signoff-3
+     - top and slices, flat
+     - first-pass route (sign-off's extraction, propagated clocks)
+     - -2,738.5 (level's own -2,738.5)
+     - not recorded
+     - -83.1 SS (level's own -93.4), -81.2 FF
+     - not run
+     - not run
+     - not run

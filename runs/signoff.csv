@@ -1,4 +1,16 @@
 name,figure,value
+cavy_rf,bench_clause_latency_cycles,6
+cavy_rf,bench_cycles,4669
+cavy_rf,bench_gm_load_latency_cycles,9
+cavy_rf,bench_operand_rate_pct,100
+cavy_rf,cell_area_um2,13380.5
+cavy_rf,core_area_um2,163821
+cavy_rf,die_area_um2,163821
+cavy_rf,hold_slack_ns,-0.083221
+cavy_rf,period_ns,0.74
+cavy_rf,setup_slack_ns,-2.7378
+cavy_rf,synth_cells,73926
+cavy_rf,wire_length_um,2.61031e+06
 cavy_slice,bench_clause_latency_cycles,6
 cavy_slice,bench_cycles,4669
 cavy_slice,bench_gm_load_latency_cycles,9

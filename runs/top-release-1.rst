@@ -1,0 +1,98 @@
+top-release-1: the top's first GDS and whole sign-off run
+==========================================================
+
+Run ``make top-final`` on commit 4fcff61, which lets the top's detailed route
+and final stage run while ``signoff/pending`` lists the global route
+overflow, and then ``signoff run signoff/cavy_rf.toml -j 6 --record`` on
+its database. The overflow has survived three different attempts (the
+return chains of top-chain-1 to top-chain-5, the lane columns with narrow
+pin channels of top-fp-1 to top-fp-3, and the split store data of
+top-split-1 to top-split-4), so the top goes on to GDS and to sign-off from
+the best database there is, as the project's rules allow, while the
+overflow stays listed.
+
+The edit to ``flow/top.mk`` reran the top from synthesis. Every stage
+repeated top-split-4 to the last figure: placed WNS -1,554.3 ps, tree
+hold -66.0 ps, global route overflow 398,477 tracks.
+
+Detailed route and final stage
+------------------------------
+
+The router stopped after its first pass, in 7 minutes 21 seconds, with
+every net routed::
+
+  [WARNING DRT-9910] 735121 violations are left after 0 rounds; this layout does not close.
+
+The stage report timed the route with placement wires (setup -1,577.9 ps,
+hold -66.0 ps at SS), and the final report stopped at the flow's
+extraction after writing the DEF and netlist::
+
+  [ERROR RCX-0577] 50430 faults of the layout; no parasitics are kept.
+
+The GDS merge then ran, with the slice's routed GDS, so the top has a GDS
+for the first time (470 MB, SRAM cells empty).
+
+Sign-off
+--------
+
+The whole run took 81 minutes and ended ``SIGNOFF FAIL``: 11 checks passed
+(lock, size, placement, grid, design, bench, macros, coverage, mutants,
+corners, goals) and 18 failed. Sign-off's own extraction read the layout,
+so the timing checks ran on it.
+
+.. list-table:: Failing checks
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Check
+     - Report line (shortened)
+   * - rtl, structure, crossings, equiv, gatesim, power, ir
+     - ``ERROR: Cannot add cell `\l2_repeater_0' because a signal with the
+       same name was already created``: the netlist reader refused the
+       final netlist, where the L2 repeaters and the scan enable tree's
+       buffers drove nets of their own names (1,668 names in all)
+   * - sdc, clocks, constrained, exceptions
+     - ``openroad had not finished after 60 minutes``, on the audit of
+       func at SS
+   * - slack
+     - setup -2,737.8 ps at SS (``second_address[43]`` to
+       ``g_pair[0].pair_take[15]``, 7,721 of 33,134 endpoints), hold
+       -83.2 ps at SS and -81.2 ps at FF, ``l2_out`` output -336.7 ps,
+       and the slices' clock pins -6.9 ps against the minimum period of
+       746.9 ps in the slice's timing view
+   * - electrical
+     - slew over its limit at 5,756 pins at SS (worst 2.775 ns at the scan
+       enable tree), capacitance at 33 pins
+   * - parasitics
+     - 9,864 of 107,145 loaded nets with no or partial parasitics: the
+       8,196 ALU edge nets of ``alu_operand``, ``alu_result`` and
+       ``alu_res_valid``, which join a top pin to the slice pin under it
+       with no wire, and the 1,668 nets that bore their drivers' names, whose
+       parasitics the timer could not match
+   * - routing
+     - 45 of 49 rule items, such as 6,039 cut shorts on V6 and 7,327 cut
+       spacing markers on V3
+   * - drc
+     - 11 of 14 rules in the 337 windows the deck ran on, such as 15,856 V6
+       spacing and 13,802 M4 spacing markers
+   * - lvs
+     - 472 shorts, such as ``_014299_`` to ``alu_op_valid[0]``
+   * - levels
+     - ``cavy_slice: no run of its own has judged this GDS``: the slice was
+       rebuilt after slice-signoff-3 with the same DEF and netlist, and its
+       GDS differs from the signed one only in the date in its header
+
+Diagnosis and what followed
+---------------------------
+
+The routing, drc, lvs, parasitics, electrical and slack items come from the
+route itself, which is dense with shorts, and from the placement, which
+misses the clock by far. They stay open in ``signoff/pending`` until the
+strip routes. The seven checks that could not read the netlist met a
+fault of the flow, fixed in commit d8dcc42: nets now carry names apart
+from the instances that drive them. A rebuild of the slice with that commit
+gave the same DEF and netlist as before.
+
+Not run or not judged: the timing audit of sdc, clocks, constrained and
+exceptions (time-out), and everything that reads the netlist. The run's
+figures are in ``runs/signoff.csv``.
