@@ -462,7 +462,7 @@ report lines read::
 
 These causes sit in the RTL, and the fixes are in the RTL too (top-place-2
 and top-place-3 in ``runs/``). Each reset now reaches its loads from a
-register of its own beside them, loaded from the synchronizer's first stage,
+register of its own beside them, loaded from the synchronizer's second flop,
 and the test bypass of the core reset sits in front of those registers. The
 group memory's second request register stands in the strip, a round is
 registered as a lane mask that each bank decodes in the SRAM cycle, a store's

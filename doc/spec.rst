@@ -595,21 +595,24 @@ Resets
 
 Each clock domain has its own active-low reset pin. Each pin enters its domain
 through a reset synchronizer of two flops, which synchronizes both the
-assertion and the release. The synchronized reset drives the synchronous
-resets of the domain and gates its port handshakes in the same cycle, so
-every path from reset is timed like any other path. In the core domain it is
-repeated by registers loaded from the synchronizer's first stage, which
-change on the same edges: one for the sequencer and the core registers, one
-for the group memory, and one beside each slice's ``alu_op_valid`` gate. In the fabric
-domain, 18 such registers beside the second L2 stage clear it and gate
-``l2_out``, each for 32 bits of the bus.
+assertion and the release, followed by a third flop. The third flop drives
+the synchronous resets of the domain and gates its port handshakes in the
+same cycle, so every path from reset is timed like any other path. In the
+core domain it is repeated by registers loaded from the second flop, which
+change on the same edges as the third: one for the sequencer and the core
+registers, one for the group memory, and one beside each slice's
+``alu_op_valid`` gate. In the fabric domain, 18 such registers beside the
+second L2 stage clear it and gate ``l2_out``, each for 32 bits of the bus.
+The copies are loaded from the second flop rather than the first, because
+copies of a first flop that goes metastable could resolve apart and leave
+reset on different edges.
 
 ``test_mode`` bypasses the synchronizers. The first L2 stage and ``l2_out``
 then follow the pin at once, and the reset registers of the core domain and
 of the second L2 stage load the pin and follow it one edge later.
 
-A reset takes effect at the second edge of its clock after the pin falls, and
-ends at the second edge after it rises. From the edge at which it takes effect
+A reset takes effect at the third edge of its clock after the pin falls, and
+ends at the third edge after it rises. From the edge at which it takes effect
 to the edge at which it ends, no port of the domain accepts a transfer:
 ``disp_ready``, ``tex_ready`` and ``reg_ack`` are low, ``alu_op_valid`` and
 ``exp_valid`` are low and ``l2_out`` is zero. The top leaves core reset at edge

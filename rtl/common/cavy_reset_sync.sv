@@ -1,8 +1,10 @@
 // Reset synchronizer: both assertion and release are taken on clock edges,
 // so the domain's resets and port gating change together on one edge.
-// test_mode hands the pin straight to the domain for scan. The first stage
-// is offered for copies of the reset far from the synchronizer, which load
-// it on the same edges as the second stage.
+// test_mode hands the pin straight to the domain for scan. The two-flop
+// synchronizer's output is offered for copies of the reset far from here,
+// which load it on the same edges as the third flop. Copies taken from the
+// first flop could resolve a metastable value apart and leave reset on
+// different edges.
 module cavy_reset_sync (
   input  logic clk,
   input  logic rst_n,
@@ -13,13 +15,15 @@ module cavy_reset_sync (
 
   logic stage1;
   logic stage2;
+  logic stage3;
 
   always_ff @(posedge clk) begin
     stage1 <= ~rst_n;
     stage2 <= stage1;
+    stage3 <= stage2;
   end
 
-  assign reset = test_mode ? ~rst_n : stage2;
-  assign reset_next = stage1;
+  assign reset = test_mode ? ~rst_n : stage3;
+  assign reset_next = stage2;
 
 endmodule

@@ -154,8 +154,8 @@ module cavy_rf
   );
 
   // Core reset copies. The sequencer and the group memory each take their
-  // reset from a register of their own, loaded from the synchronizer's first
-  // stage, so that it changes on the same edges as the synchronized reset and
+  // reset from a register of their own, loaded from the synchronizer's second
+  // flop, so that it changes on the same edges as the synchronized reset and
   // no net from the pin spans the strip. In test mode the copies load the pin
   // and follow it one edge later.
   assign reset_core_load = test_mode ? !rst_core_n : reset_core_next;
@@ -398,7 +398,7 @@ module cavy_rf
 
   // Stage 2 and the output gates lie far east of the fabric reset
   // synchronizer, so each group of 32 bits takes a copy of its output from
-  // beside them. The copies load the synchronizer's first stage, so they
+  // beside them. The copies load the synchronizer's second flop, so they
   // change on the same edges. In test mode they load the pin and follow it
   // one edge later, and the pin clears l2_out at once by a net of its own.
   // This keeps the test bypass off the net from each copy to its gates,
