@@ -104,7 +104,7 @@ module cavy_tb;
   // ------------------------------------------------------------------
   // core domain state
   longint cycle = 0;
-  bit [2:0] core_pin = 3'b000;
+  bit [3:0] core_pin = 4'b0000;
   bit core_released_once = 0;
   bit core_in_reset = 1;
   longint core_reset_end_cycle = -1;
@@ -155,10 +155,10 @@ module cavy_tb;
     bit effect;
     bit ending;
     cycle++;
-    core_pin = {core_pin[1:0], rst_core_n === 1'b1};
-    quiet = !core_pin[2];
-    effect = !core_pin[1] && core_pin[2];
-    ending = core_pin[1] && !core_pin[2];
+    core_pin = {core_pin[2:0], rst_core_n === 1'b1};
+    quiet = !core_pin[3];
+    effect = !core_pin[2] && core_pin[3];
+    ending = core_pin[2] && !core_pin[3];
     // test_mode: the reset acts from the first edge that sees the pin low,
     // and the ports are low from the next
     if (test_mode === 1'b1) begin
@@ -242,8 +242,8 @@ module cavy_tb;
     end
 
     // ALU lanes whose own reset acts an edge before the block's drop their
-    // results from the first edge that sees the pin low
-    if (alu_drop_early && !core_pin[0] && core_pin[1])
+    // results from the edge after the first that sees the pin low
+    if (alu_drop_early && !core_pin[1] && core_pin[2])
       for (int i = 0; i < ALU_LATENCY; i++) alu_pipe_valid[i] = '0;
 
     if (effect) begin
@@ -284,7 +284,7 @@ module cavy_tb;
     end
 
     // texture unit: beats of the dispatched fetches, in order
-    if (core_in_reset && core_pin[1] == 0) begin
+    if (core_in_reset && !(test_mode === 1'b1 ? core_pin[1] : core_pin[2])) begin
       tex_valid = 0;
     end else if (!(tex_valid === 1'b1 && !tex_taken)) begin
       tex_fetch fetch;
@@ -328,7 +328,7 @@ module cavy_tb;
   // ------------------------------------------------------------------
   // register port, clk_reg
   longint reg_cycle = 0;
-  bit [2:0] reg_pin = 3'b000;
+  bit [3:0] reg_pin = 4'b0000;
   bit reg_released_once = 0;
   bit reg_in_reset = 1;
   longint reg_reset_end_cycle = -1;
@@ -342,10 +342,10 @@ module cavy_tb;
     bit effect;
     bit ending;
     reg_cycle++;
-    reg_pin = {reg_pin[1:0], rst_reg_n === 1'b1};
-    quiet = !reg_pin[2];
-    effect = !reg_pin[1] && reg_pin[2];
-    ending = reg_pin[1] && !reg_pin[2];
+    reg_pin = {reg_pin[2:0], rst_reg_n === 1'b1};
+    quiet = !reg_pin[3];
+    effect = !reg_pin[2] && reg_pin[3];
+    ending = reg_pin[2] && !reg_pin[3];
     // test_mode: the reset acts from the first edge that sees the pin low,
     // and the ports are low from the next
     if (test_mode === 1'b1) begin
@@ -462,7 +462,7 @@ module cavy_tb;
 
   // ------------------------------------------------------------------
   // L2 pass-through, clk_fabric
-  bit [4:0] fabric_pin = 5'b0;
+  bit [5:0] fabric_pin = 6'b0;
   bit fabric_released_once = 0;
   logic [L2_BITS-1:0] l2_history [3];
   longint l2_checked = 0;
@@ -472,11 +472,11 @@ module cavy_tb;
 
   always @(posedge clk_fabric) begin
     logic [L2_BITS-1:0] next_in;
-    fabric_pin = {fabric_pin[3:0], rst_fabric_n === 1'b1};
+    fabric_pin = {fabric_pin[4:0], rst_fabric_n === 1'b1};
     l2_history[2] = l2_history[1];
     l2_history[1] = l2_history[0];
     l2_history[0] = l2_in;
-    if (fabric_pin[1] && !fabric_pin[2]) fabric_released_once = 1;
+    if (fabric_pin[2] && !fabric_pin[3]) fabric_released_once = 1;
     if (l2_direct) begin
       // test_mode: the pin acts at once
       if (rst_fabric_n !== 1'b1) begin
@@ -487,11 +487,11 @@ module cavy_tb;
       end else if (l2_out !== '0) begin
         fail("l2_out not zero after a fabric reset in test_mode");
       end
-    end else if (fabric_released_once || fabric_pin[2]) begin
-      if ($isunknown(l2_out) && fabric_pin[2]) fail("l2_out is X");
-      if (!fabric_pin[2]) begin
+    end else if (fabric_released_once || fabric_pin[3]) begin
+      if ($isunknown(l2_out) && fabric_pin[3]) fail("l2_out is X");
+      if (!fabric_pin[3]) begin
         if (l2_out !== '0) fail("l2_out not zero in fabric reset");
-      end else if (fabric_pin[3] && fabric_pin[4]) begin
+      end else if (fabric_pin[4] && fabric_pin[5]) begin
         if (l2_out !== l2_history[2]) fail("l2_out is not l2_in of two edges before");
         l2_checked++;
       end else if (l2_out !== '0 && l2_out !== l2_history[2]) begin
@@ -536,12 +536,12 @@ module cavy_tb;
   // to the edge at which the reset ends
   task automatic wait_core_out_of_reset();
     while (rst_core_n !== 1'b1) @(posedge clk_core);
-    repeat (2) @(posedge clk_core);
+    repeat (3) @(posedge clk_core);
   endtask
 
   task automatic wait_reg_out_of_reset();
     while (rst_reg_n !== 1'b1) @(posedge clk_reg);
-    repeat (2) @(posedge clk_reg);
+    repeat (3) @(posedge clk_reg);
   endtask
 
   task automatic power_on_reset();
@@ -553,7 +553,7 @@ module cavy_tb;
     rst_core_n = 1;
     rst_fabric_n = 1;
     rst_reg_n = 1;
-    repeat (3) @(posedge clk_reg);
+    repeat (4) @(posedge clk_reg);
     wait_core_out_of_reset();
     repeat (4) @(posedge clk_core);
   endtask
@@ -2404,7 +2404,9 @@ module cavy_tb;
     @(posedge clk_reg);
     #0.5;
     rst_reg_n = 1;
-    @(posedge clk_reg);
+
+    // request held until the reset takes effect
+    repeat (2) @(posedge clk_reg);
     #0.5;
     reg_req = 0;
     @(posedge clk_reg);

@@ -107,7 +107,7 @@ module cavy_xcheck_tb;
     rst_core_n = 1;
     rst_fabric_n = 1;
     rst_reg_n = 1;
-    repeat (3) @(posedge clk_reg);
+    repeat (4) @(posedge clk_reg);
     checking = 1;
 
     fork
