@@ -84,7 +84,7 @@ and 3k+2, so the model can predict every value that lands. Outside valid
 cycles the lanes, the dispatcher and the texture unit drive random data on
 their buses. The lanes drop the results in flight at the edge at which a
 core reset takes effect. Where a test asks for it, they drop them one edge
-earlier, at the first edge that sees the pin low, as lanes whose own reset
+earlier, at the second edge that sees the pin low, as lanes whose own reset
 acts first would. The slices must then leave the rows of those results
 unwritten.
 
@@ -106,8 +106,8 @@ Checks made in every run:
 - ``disp_ready``, ``tex_ready``, ``exp_valid``, ``alu_op_valid`` and
   ``reg_ack`` are never X after the first reset, and ``l2_out`` is never X
   after the first fabric reset.
-- While a reset is in effect (from the second edge after its pin falls to
-  the second edge after it rises) the domain's ready and valid outputs are
+- While a reset is in effect (from the third edge after its pin falls to
+  the third edge after it rises) the domain's ready and valid outputs are
   low and ``l2_out`` is zero. With ``test_mode`` high the check starts one
   edge after the pin is first seen low and ends when it is seen high.
 - A word offered in the first cycle after a core reset is accepted.
@@ -559,6 +559,14 @@ Weaknesses
   idles the command word, so a slice left out of such a reset would not
   show. The ALU lanes never return a result late after a core reset.
 - The 32-bit counters never wrap within a run.
+- Since resets act one edge later (three-flop synchronizers),
+  ``gm_reset_in_store`` starts its sweep of reset points one edge later
+  too, so its earliest point, a reset that cuts a store before any of its
+  rows is written, is made four times in each store layout instead of five.
+  All three outcomes (no row, some rows, every row written) still occur.
+- The bench against the two-flop RTL fails in the core domain first, so it
+  does not show on its own that the register port's monitor would reject
+  the old timing.
 - The register side meets a window request at a ``clk_reg`` edge, so the
   bench cannot tell in which core cycle the core takes it. A load next to a
   window write is held to one value only when it issues before the request
