@@ -2,6 +2,10 @@
 include = "signoff/cavy_rf.limits.toml"
 design = "designs/cavy_rf.json"
 
+# The timing audit of the top's first routed database did not finish within
+# the time-outs of patience 3 (top-release-1), so every time-out is doubled.
+patience = 6
+
 [files]
 synth = "build/cavy_rf/synth/cavy_rf.v"
 def = "build/cavy_rf/final/cavy_rf.def"
