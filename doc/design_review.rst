@@ -310,5 +310,16 @@ The split store data reviewed above takes 352 of them away, since loads
 carry no data. The return has no such room: sending each lane's dword in
 two halves would take the load to 10 cycles, because the load path has
 already spent its spare cycle on the register of lane comparisons. The
-split is built in the RTL (Cavy-RF specification, "Group memory"), and
-the layout has not been run with it yet.
+split is built in the RTL (Cavy-RF specification, "Group memory"). With
+it the overflow fell to 0.36 to 0.40 million tracks, not to zero
+(top-split-1 to top-split-4).
+
+A further halving was measured before it was written up as a proposal
+(run top-narrow-1): scratch netlists that kept 16 bits of each return
+chain, and 12 of the 23 wires of each lane's broadcast, gave from 0.29 to
+1.40 million tracks of overflow, with no steady gain. Between such runs the
+placer and the repairs lay the strip out differently enough to move its
+horizontal use by a quarter. A narrower crossbar, which would cost group
+memory bandwidth or load latency, is therefore not proposed until the
+floorplan holds the strip's logic in place and two netlists can be
+compared.
