@@ -688,3 +688,14 @@ report, review or failing test that calls for it in its commit.
      - not run
      - not run
      - not run
+   * - top-reset-1
+     - 2026-12-22
+     - RTL of 55af69e, flow of d8dcc42
+     - top
+     - detailed route, first pass only; GDS
+     - -3,099.9 at global route (placed -1,619.5)
+     - -5,282,919
+     - -63.0 after the tree, -279.8 SS at global route
+     - 341,859
+     - 666,595 after the first pass
+     - 13,308

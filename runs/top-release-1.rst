@@ -93,6 +93,62 @@ fault of the flow, fixed in commit d8dcc42: nets now carry names apart
 from the instances that drive them. A rebuild of the slice with that commit
 gave the same DEF and netlist as before.
 
+The top was then rebuilt at d8dcc42 in a build of its own, to the same
+figures (placed WNS -1,554.33 ps, overflow 398,477, 735,121 violations), and
+the checks that had not run were run on it alone (``signoff run --only``):
+
+.. list-table:: Checks on the rebuilt database
+   :header-rows: 1
+   :widths: 16 12 72
+
+   * - Check
+     - Result
+     - Report line (shortened) and what followed
+   * - rtl, equiv, gatesim, power
+     - pass
+     - equivalence compared with ``scan_en`` at 0; 142.3 mW, from the
+       activity of a run without cell delays (an estimate, since the
+       SRAMs' and slices' power is only what their views state)
+   * - structure
+     - fail
+     - ``4 unread inputs``: ``disp_clause[127:126]`` are reserved and
+       ``reg_addr[1:0]`` are ignored by the specification; listed under
+       ``[[allow]]`` (commit 05ee7d0), and the check passes with them
+   * - crossings
+     - fail
+     - ``1236 crossings with no [[crossing]] entry``; entries for the
+       register port's handshake, its held data, the reset pins and the
+       slices' scan inputs were added (05ee7d0), and the check then found
+       the first flop of the core and fabric reset synchronizers feeding the
+       reset copies. That is a real fault, fixed in 55af69e (a third flop).
+       On a rebuild with that RTL (top-reset-1) the check passes, 8 of 8
+       items
+   * - ir
+     - fail
+     - ``drop/VDD: 29.152 % (at most 2)``, ``drop/VSS: 29.7 %``: up to
+       204 mV in the channels, worst at their south ends, and 70 mV in the
+       strip; listed in ``signoff/pending``. In channel 0 the M8 pieces of
+       the die grid run from x = 138.6 to 142.2 um and the slices' M8
+       straps end at their 1.08 um halo (137.0 um), so the two do not meet,
+       and the channel's cells are fed only from the strip, down a 1.6 um
+       M9 strap of 270 um
+   * - sdc, clocks, constrained, exceptions
+     - not judged
+     - the audit ran past its time-out again; the top's time-outs are
+       doubled (patience 6, commit b4d73db) and the items are listed
+
 Not run or not judged: the timing audit of sdc, clocks, constrained and
-exceptions (time-out), and everything that reads the netlist. The run's
-figures are in ``runs/signoff.csv``.
+exceptions (time-out in both runs). The whole run's figures are in
+``runs/signoff.csv``.
+
+top-reset-1
+-----------
+
+The RTL of 55af69e (a third flop in each reset synchronizer, nine flops in
+all) taken through the same flow to GDS in a build of its own gave placed
+WNS -1,619.5 ps, -1,607.2 ps and -63.0 ps of hold after the tree, 341,859
+tracks of overflow and 666,595 violations after the router's first pass,
+against -1,554.3 ps, 398,477 and 735,121 before. The change is too small to
+move the strip's figures by itself, so the difference is the placement's
+usual swing. ``signoff run --only crossings,structure`` on it passes both
+checks.
