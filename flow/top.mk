@@ -73,7 +73,7 @@ top-floorplan: top-synth
 	  $(CAVY_ROOT)/constraints/alu_edge_pins.tsv $(CAVY_ROOT)/flow/common/scan_swap.tcl \
 	  $(CAVY_ROOT)/flow/top/floorplan.tcl $(CAVY_ROOT)/flow/top/l2_stages.tcl $(CAVY_ROOT)/flow/top/regions.tcl \
 	  $(CAVY_ROOT)/flow/top/pins.tcl $(CAVY_ROOT)/flow/top/macros.tcl \
-	  $(CAVY_ROOT)/flow/slice/taps.tcl $(CAVY_ROOT)/flow/top/pdn.tcl \
+	  $(CAVY_ROOT)/flow/slice/taps.tcl $(CAVY_ROOT)/flow/top/pdn.tcl $(CAVY_ROOT)/flow/top/pdn_bridges.tcl \
 	  $(CAVY_ROOT)/flow/top/picture.py $(TOP_HOOKS)
 
 # placement: global placement, scan chains, repairs, detailed placement, picture

@@ -28,6 +28,7 @@ export MACRO_PLACEMENT_TCL = $(DESIGN_HOME)/flow/top/macros.tcl
 export MACRO_PLACE_HALO = 1 1
 export TAPCELL_TCL = $(DESIGN_HOME)/flow/slice/taps.tcl
 export PDN_TCL = $(DESIGN_HOME)/flow/top/pdn.tcl
+export POST_PDN_TCL = $(DESIGN_HOME)/flow/top/pdn_bridges.tcl
 
 # routing layers
 # The top routes up to M7 and owns M6 and M7 over the slices.
