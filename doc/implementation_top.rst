@@ -296,12 +296,21 @@ and M7. They are 0.4 um wide, which keeps each stack to 0.12 by 0.4 um.
 Over a slice the supply shapes then touch 22.6% of the M6 tracks (8.1%
 before) and 4.7% of the M7 tracks (unchanged), each at a stack every 5.4
 um along the track. The grid over a slice replaces the die's M8 there, so
-it repeats the die's 1.6 um straps at their places. Those straps stop at
-the slice's halo and resume in the channels, and the M9 straps over the
-slices join the pieces.
+it repeats the die's 1.6 um straps at their places. pdngen stops them short
+of the slice's edge and starts the die's pieces in the channels only beyond
+the halo, so a channel's M8 pieces met no other strap: the M9 strap that
+crosses them lies on no feed point, and the channel's cells were fed from
+the strip alone, 270 um down that strap. After the grid is built,
+``flow/top/pdn_bridges.tcl`` joins every row of M8 straps below the strip
+across the die, which ties the channel pieces to the slices' straps on
+both sides. With the straps joined, sign-off's drop fell from 29.2% to
+6.49% on VDD and from 29.7% to 8.12% on VSS (run top-grid-1), still above
+the top's share of 2%; the worst drop now lies in the strip.
 
-The static drop has not been judged by sign-off, which needs the routed
-layout. Our own estimate with the layout tool's analysis, at the feed points
+Sign-off's first static analysis of the top, on its first-pass route
+(top-release-1), read 29.2% on VDD and 29.7% on VSS, up to 204 mV at the
+south ends of the channels, fed from the strip alone as above, and up to
+70 mV in the strip. An earlier estimate with the layout tool's analysis, at the feed points
 above and with the tool's default activity (132 mW in the top's own cells
 and SRAMs, the slices' power left out), reads a worst drop of 85 mV, or 13.6%
 of 0.63 V, against the top's share of 2% (run top-pdn-1). The drop lies in

@@ -699,3 +699,14 @@ report, review or failing test that calls for it in its commit.
      - 341,859
      - 666,595 after the first pass
      - 13,308
+   * - top-grid-1
+     - 2026-12-23
+     - a16aa36
+     - top
+     - detailed route, first pass only; GDS; sign-off grid and ir
+     - -1,619.5 placed, as top-reset-1
+     - as top-reset-1
+     - as top-reset-1
+     - 341,859
+     - 666,595 after the first pass
+     - 13,308

@@ -152,3 +152,40 @@ against -1,554.3 ps, 398,477 and 735,121 before. The change is too small to
 move the strip's figures by itself, so the difference is the placement's
 usual swing. ``signoff run --only crossings,structure`` on it passes both
 checks.
+
+top-grid-1
+----------
+
+Commit a16aa36 joins each row of M8 straps below the strip across the die
+(``flow/top/pdn_bridges.tcl``), so that the channels' pieces meet the
+slices' straps. The top rebuilt to GDS in a build of its own placed and
+routed as top-reset-1 to the last figure (placement does not see M8), and
+``signoff run --only grid,ir`` on it gave::
+
+  PASS  grid         7 of 7 items passed, 62 s
+  fail drop/VDD: 6.4913 % (at most 2), 45.4 mV at max_length2677 (58.617, 236.79)
+  fail drop/VSS: 8.1173 % (at most 2), 56.8 mV at u_group_memory.u_banks.merge_pending[14]$_DFF_P_ (571.617, 284.58)
+
+.. list-table:: Worst static drop (mV)
+   :header-rows: 1
+
+   * - Rail
+     - Channels before
+     - Channels after
+     - Strip before
+     - Strip after
+   * - VDD
+     - 204
+     - 38.7
+     - 70
+     - 45.4
+   * - VSS
+     - 208
+     - 30.4
+     - 59
+     - 56.8
+
+The channels now fall within the strip's range, and the strip sets the
+figure: its cells hang on 0.12 um M5 strap pairs every 5.4 um, fed from M8
+only every 40 um for each rail. That is the next fix of the grid, which
+must weigh each extra strap against the strip's overflowing tracks.
