@@ -13,6 +13,7 @@ rtl/top/cavy_core_regs.sv
 rtl/top/cavy_gm_banks.sv
 rtl/top/cavy_gm_grant.sv
 rtl/top/cavy_gm_lane_request.sv
+rtl/top/cavy_gm_bank_grant.sv
 rtl/top/cavy_gm_return_pair.sv
 rtl/top/cavy_gm_return.sv
 rtl/top/cavy_gm_window.sv

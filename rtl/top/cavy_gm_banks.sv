@@ -27,6 +27,7 @@ module cavy_gm_banks
   logic [LANES-1:0][GM_ADDR_BITS-1:0] lane_address;
   logic [LANES-1:0][GM_LOW_DATA_BITS-1:0] lane_low;
   logic [LANES-1:0][GM_HIGH_DATA_BITS-1:0] lane_high;
+  logic [LANES-1:0][3:0] lane_bank;
 
   logic [GM_BANKS-1:0][LANES-1:0] grant;
   logic [GM_BANKS-1:0] bank_granted;
@@ -60,10 +61,25 @@ module cavy_gm_banks
 
   // grants and row crossbar
   always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_bank[lane] = lane_address[lane][3:0];
+    end
+  end
+
+  for (genvar bank = 0; bank < GM_BANKS; bank++) begin : g_grant
+    cavy_gm_bank_grant #(
+      .BANK (bank)
+    ) u_grant (
+      .round_lanes (round_lanes),
+      .lane_bank   (lane_bank),
+      .grant       (grant[bank])
+    );
+  end
+
+  always_comb begin
     for (int bank = 0; bank < GM_BANKS; bank++) begin
       row_select[bank] = '0;
       for (int lane = 0; lane < LANES; lane++) begin
-        grant[bank][lane] = round_lanes[lane] && lane_address[lane][3:0] == 4'(bank);
         row_select[bank] |= lane_address[lane][12:5] & {ROW_BITS{grant[bank][lane]}};
       end
       bank_granted[bank] = |grant[bank];

@@ -102,20 +102,6 @@ module cavy_gm_return
   // own level so that the chain is not rebalanced into a tree, and the
   // placer can put each link beside its SRAMs.
   for (genvar pair = 0; pair < PAIRS; pair++) begin : g_pair
-    logic [LANES-1:0][3:0] pair_take;
-
-    // Each pair decodes the lanes' selects into registers of its own, as
-    // the selects reach every pair with the request anyway. A select
-    // register beside the lanes sent its decode out to the far pair and
-    // the chain brought the dword back (run top-chain-1).
-    always_ff @(posedge clk) begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        for (int dword = 0; dword < 4; dword++) begin
-          pair_take[lane][dword] <= lane_select[lane] == 5'(4 * pair + dword);
-        end
-      end
-    end
-
     for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
       if (pair < east_end(lane)) begin : g_west
         if (pair == 0) begin : g_first
@@ -132,9 +118,12 @@ module cavy_gm_return
       end
     end
 
-    cavy_gm_return_pair u_pair (
+    cavy_gm_return_pair #(
+      .PAIR (pair)
+    ) u_pair (
+      .clk         (clk),
+      .lane_select (lane_select),
       .pair_dwords (bank_dwords[4*pair +: 4]),
-      .take        (pair_take),
       .chain_in    (chain_in[pair]),
       .chain_out   (chain_out[pair])
     );
