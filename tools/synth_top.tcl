@@ -47,7 +47,8 @@ set_thread_count 4
 # design
 # Each link of the return chain stays a module of its own, so that the chain
 # is not rebalanced into a tree and every link can be placed beside its SRAMs.
-set_keep_hierarchy cavy_gm_return_pair
+# Each bank's grant decode stays one too, so that no bank shares its gates.
+set_keep_hierarchy cavy_gm_return_pair cavy_gm_bank_grant
 read_rtl -top $top -blackbox $block {*}$::env(SYNTH_RTL)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
