@@ -37,10 +37,11 @@ export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 
 # placement
-# Timing-driven global placement buffered the long strip nets before the
-# cells had spread, and left chains of small buffers along them, so timing
-# is left to the repairs after it.
-export GPL_TIMING_DRIVEN = 0
+# Timing-driven global placement weights the nets by slack. Its own repair
+# passes buffered the long strip nets before the cells had spread, and left
+# chains of small buffers along them, so it keeps none of their changes.
+export GPL_TIMING_DRIVEN = 1
+export GPL_KEEP_OVERFLOW = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.62
 export DONT_BUFFER_PORTS = 1

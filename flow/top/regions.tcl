@@ -92,7 +92,8 @@ foreach group [$block getGroups] {
 # lane columns above each slice
 # The registers that serve one lane stand in the lower part of the band
 # between the slice's north edge and the SRAMs, above the lane's pins: both
-# lane request registers, the return registers, the texture beat and the
+# lane request registers, the return registers with the select that tells
+# which chain brings the dword, the texture beat and the
 # export buffer with its output register, and the gates that feed each of
 # them alone. The slice's write data multiplexers join them. The crossbars
 # then run along the band, and only the export and texture data cross the
@@ -106,6 +107,7 @@ set lane_patterns {
   {^u_group_memory\.second_data\\?\[(\d+)\\?\]}          32
   {^u_group_memory\.second_high\\?\[(\d+)\\?\]}          1
   {^u_group_memory\.u_return\.g_lane\\?\[(\d+)\\?\]\.}    1
+  {^u_group_memory\.u_return\.read_select\\?\[(\d+)\\?\]} 5
   {^u_sequencer\.u_texture\.beat_data\\?\[(\d+)\\?\]}     32
   {^u_sequencer\.u_texture\.beat_select\\?\[(\d+)\\?\]}   1
   {^u_sequencer\.u_export\.buffer\\?\[(\d+)\\?\]}         buffer
@@ -151,6 +153,24 @@ foreach inst [$block getInsts] {
         foreach next [::plan::loads_of $inner] {
           if {![[[$next getInst] getMaster] isSequential]} { dict lappend columns $slice [$next getInst] }
         }
+      }
+    }
+  }
+}
+
+# A buffer or inverter right behind a column cell joins the column too, as
+# the driver of the wire that leaves it. Synthesis shares one inverter of a
+# second request bit between the broadcast select and the grants, and one
+# of each broadcast bit among the banks, and the placer put such inverters
+# up to 240 um from the column, with the wire run out and back (run
+# top-local-1).
+dict for {slice cells} $columns {
+  foreach cell $cells {
+    foreach output [$cell getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+      foreach load [::plan::loads_of $output] {
+        set gate [$load getInst]
+        if {[regexp {^(BUF|INV|HB)} [[$gate getMaster] getName]]} { dict lappend columns $slice $gate }
       }
     }
   }
