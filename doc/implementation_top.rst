@@ -101,10 +101,11 @@ Regions hold the logic that belongs beside one macro or one lane:
      - the gates that drive the two banks' SRAM pins
    * - ``lane_columnS``
      - the lowest 8.64 um of the band above slice s, over the slice's width
-     - both lane request registers, the return registers, the texture beat,
-       the export buffer and export data registers of the slice's four
-       lanes, the gates that feed each of them alone, and the write data
-       multiplexers into the slice
+     - both lane request registers, the return registers with their
+       select, the texture beat, the export buffer and export data
+       registers of the slice's four lanes, the gates that feed each of
+       them alone, every buffer or inverter right behind one of these, and
+       the write data multiplexers into the slice
    * - ``l2_stage1``, ``l2_repeaters``, ``l2_stage2``
      - channels 0, 1 and 2, above their foot
      - the L2 stages (below)
@@ -585,7 +586,8 @@ slices there are no rows, so each one landed in the strip or a channel, and
 the nets ran up to 230 um there and back. The ALU nets are now left alone
 from the floorplan on. Timing-driven global placement buffered the long
 strip nets before the cells had spread and left chains of small buffers, so
-it is off from run 4. Run 4 lost time only on the fabric reset, which run 5
+it was off from run 4 to top-reset-1. It is on again since top-local-1,
+keeping none of its own repair passes (below). Run 4 lost time only on the fabric reset, which run 5
 cured by moving the reset beside stage 2.
 
 In run 7 the repair of slew strung BUFx2 cells some 35 um apart along the
@@ -598,6 +600,58 @@ Runs 1 to 5 used the earlier slice outline of 138.24 x 233.28 um, and the
 RTL changed between some runs, so the rows compare causes rather than exact
 figures. With the top's own scan chains stitched (below) the same flow reads
 -752 ps and -707 ns (run top-scan-1).
+
+By top-reset-1 the placed slack had fallen to -1,619.5 ps, and the worst
+paths ran 20 times their distance: from a lane column out to a gate beside
+another pair and back (run top-local-1). Four things keep the strip's logic
+beside what it serves now:
+
+* Each bank's grant decode and each return pair's take registers stand in
+  modules of their own that synthesis keeps (``cavy_gm_bank_grant``,
+  ``cavy_gm_return_pair``), so no decode gate serves two pairs. This alone
+  lowered the global route overflow by a third.
+* Every buffer or inverter right behind a lane column cell joins the
+  column, and so does each lane's return select register (Regions, above).
+* Each lane's broadcast bits run as chains with one buffer below each SRAM
+  pair, east and west of the column, and where synthesis sent a bit in
+  both polarities, an inverter at each pair makes the second from the
+  chain (``flow/top/placed.tcl``). That is 2,920 buffers and 1,644
+  inverters. The pin channels have no room for them (12,181 sites short),
+  so they stand in the free rows just below the SRAMs.
+* A gate that global placement put in a channel joins the channel's region
+  when all its loads stand there. Detailed placement keeps cells of no
+  region out of every region, and had pushed such gates 210 um up into the
+  strip.
+
+Global placement weights the nets by slack, and the top's repairs run at a
+price of 30% of area for 1% of the period and at high effort
+(``tools/top_repair.tcl``). At the tool's default price the repair took no
+step at all this far from the clock.
+
+.. list-table:: Placement against the former flow (top-local-1)
+   :header-rows: 1
+
+   * - Figure
+     - top-reset-1
+     - top-local-1e
+   * - Placed setup WNS, TNS
+     - -1,619.5 ps, not recorded
+     - -524.3 ps, -201 ns
+   * - Setup WNS after the tree
+     - -1,607.2 ps
+     - -755.6 ps
+   * - Global route overflow
+     - 341,859 tracks
+     - 256,090 tracks
+   * - Cell area
+     - 13,381 um\ :sup:`2`
+     - 14,244 um\ :sup:`2`
+
+The placed misses left are control paths of the sequencer: the load row's
+request into the write merge and texture port (nine gates over 100 um), the
+scoreboard's free list (18 gates) and the command word to slice 3. After
+the tree the reset pin's paths to slice 3 and to the ALU valid clears,
+390 to 520 um from the west edge, are the worst.
 
 Scan
 ~~~~

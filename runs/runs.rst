@@ -10,9 +10,10 @@ router's. Area is standard-cell area without taps and fill.
 The slice's RTL is frozen at commit a70fe7a (2026-12-21), the RTL of the
 signed-off slice (slice-signoff-3). The top's RTL is frozen at commit
 73208e0 (2026-12-22), with the testbench of 19cf3da: narrower crossbars
-were tried on scratch copies and gave no steady gain (top-narrow-1), so no
-run calls for another change now. From here on an RTL change names the
-report, review or failing test that calls for it in its commit.
+were tried on scratch copies and gave no steady gain (top-narrow-1). From
+here on an RTL change names the report, review or failing test that calls
+for it in its commit: 55af69e (sign-off's crossings check) and d70077a (the
+placed timing report of top-reset-1, top-local-1).
 
 .. list-table::
    :header-rows: 1
@@ -710,3 +711,58 @@ report, review or failing test that calls for it in its commit.
      - 341,859
      - 666,595 after the first pass
      - 13,308
+   * - top-local-1a
+     - 2026-12-23
+     - f71173e with slack-weighted placement
+     - top
+     - global route
+     - -1,131.7 at global route (placed -1,192.6, after the tree -431.9)
+     - -1,888,806
+     - -99.2 after the tree, -392.3 SS at global route
+     - 377,878
+     - not run
+     - 14,687
+   * - top-local-1b
+     - 2026-12-23
+     - top-local-1a with d70077a and the column and channel rules of 5095301 and 2914f9a
+     - top
+     - global route
+     - -2,349.2 at global route (placed -1,179.9, after the tree -1,188.2)
+     - -5,070,132
+     - -53.9 after the tree, -280.7 SS at global route
+     - 269,451
+     - not run
+     - 13,333
+   * - top-local-1c
+     - 2026-12-23
+     - top-local-1b with 6d9a84b
+     - top
+     - global route
+     - -1,920.3 at global route (placed -834.9, after the tree -913.2)
+     - -4,732,952
+     - -50.8 after the tree, -315.7 SS at global route
+     - 258,333
+     - not run
+     - 13,361
+   * - top-local-1d
+     - 2026-12-23
+     - top-local-1c on the RTL of 55af69e
+     - top
+     - global route
+     - -2,043.2 at global route (placed -915.3, after the tree -987.1)
+     - -5,102,684
+     - -59.6 after the tree, -301.7 SS at global route
+     - 387,325
+     - not run
+     - 13,386
+   * - top-local-1e
+     - 2026-12-23
+     - 2914f9a
+     - top
+     - global route
+     - -1,314.1 at global route (placed -524.3, after the tree -755.6)
+     - -1,553,037
+     - -62.3 after the tree, -267.3 SS at global route
+     - 256,090
+     - not run
+     - 14,244
