@@ -128,7 +128,9 @@ top-grt: top-cts
 # and a whole sign-off run. Such a route is dense with shorts, which
 # extraction refuses (runs top-pass-1, top-split-3), so its stage report
 # times it with placement wires and its final report is allowed to stop at
-# extraction once the final DEF and netlist are written.
+# extraction once the final DEF and netlist are written. Where the router
+# leaves nets unrouted, the flow would stop before it writes the database,
+# so a hook writes it and the stage goes on (top-local-1e).
 TOP_ROUTE := $(TOP_BUILD)/route
 TOP_OVERFLOW_LISTED = grep -q '^cavy_rf_route_overflow[[:space:]]' $(CAVY_ROOT)/signoff/pending
 TOP_ROUTE_CLEAN = grep -qx "total_overflow 0" $(TOP_GRT)/reports/grt_overflow.txt
@@ -138,11 +140,16 @@ top-route: top-grt
 	@$(STAGE) $(TOP_ROUTE) '$(TOP_PNR_FLOW)' '\
 	  wires=extracted; $(TOP_ROUTE_CLEAN) || wires=placement; \
 	  cp $(TOP_GRT)/5_1_grt.odb $(TOP_GRT)/5_1_grt.sdc $(TOP_ROUTE)/ && \
-	  $(call top_flow,$(TOP_ROUTE)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(TOP_ROUTE)/flow.log 2>&1 && \
+	  { POST_DETAIL_ROUTE_TCL=$(CAVY_ROOT)/flow/top/route_unrouted.tcl \
+	      $(call top_flow,$(TOP_ROUTE)) do-5_2_route > $(TOP_ROUTE)/flow.log 2>&1 || \
+	    { ! $(TOP_ROUTE_CLEAN) && $(TOP_OVERFLOW_LISTED) && [ -f $(TOP_ROUTE)/5_2_route.odb ] && \
+	      grep -q "Design has unrouted nets" $(TOP_ROUTE)/flow.log; }; } && \
+	  $(call top_flow,$(TOP_ROUTE)) do-5_3_fillcell do-5_route do-5_route.sdc >> $(TOP_ROUTE)/flow.log 2>&1 && \
 	  $(call top_def,$(TOP_ROUTE),5_route) >> $(TOP_ROUTE)/flow.log 2>&1 && \
 	  $(call top_report,$(TOP_ROUTE)/5_route.odb,$(TOP_ROUTE)/reports,0,$$wires) && \
 	  $(call top_picture,$(TOP_ROUTE)/5_route)' \
-	  $(TOP_GRT)/stamp $(TOP_CONFIG) $(TOP_SDC) $(CAVY_ROOT)/tools/flow.mk $(TOP_HOOKS)
+	  $(TOP_GRT)/stamp $(TOP_CONFIG) $(TOP_SDC) $(CAVY_ROOT)/tools/flow.mk $(TOP_HOOKS) \
+	  $(CAVY_ROOT)/flow/top/route_unrouted.tcl
 
 # final database, DEF, netlist and GDS
 # The GDS takes in the slice's routed GDS and fails while there is none. The
