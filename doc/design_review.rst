@@ -323,3 +323,13 @@ horizontal use by a quarter. A narrower crossbar, which would cost group
 memory bandwidth or load latency, is therefore not proposed until the
 floorplan holds the strip's logic in place and two netlists can be
 compared.
+
+Run top-local-1 holds more of the strip in place: each pair's and each
+bank's decode stands in a module of its own, the lanes' broadcasts run as
+chains through the pairs, and gates stay beside the lane columns and in the
+channels. Two netlists can now be compared: the kept decode modules lowered
+the overflow by a third in both pairs of runs that differ by them. The
+overflow is still 256,090 tracks, worst over the SRAM rows and at the foot
+of each pin channel, so the strip still needs fewer wires across it or more
+tracks than it has, and a narrower crossbar is the change left to measure
+on this floorplan.
