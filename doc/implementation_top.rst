@@ -238,12 +238,19 @@ Power grid
    * - M5
      - straps in the strip and the channels
      - 0.12 um, a pair every 5.4 um
-   * - M8, M9
-     - straps over the whole die, the supply pins
-     - 1.6 um, VDD and VSS alternating every 20 um
    * - M8
-     - more straps over the slices, six of each rail between the die's
+     - straps over the whole die
+     - 1.6 um, VDD and VSS alternating every 20 um
+   * - M9
+     - straps over the whole die, the supply pins
+     - 1.6 um, VDD and VSS alternating every 4 um
+   * - M8
+     - more straps over the slices and the channels, six of each rail
+       between the die's
      - 0.4 um, each rail every 5.68 or 5.76 um
+   * - M8
+     - more straps over the strip, four of each rail
+     - 0.4 um, each rail every 11.44 to 17.12 um
 
 Each rail's M8 and M9 straps lie 40 um apart, the pitch of the chip grid's
 feed points. Via stacks join M8 to the top's M5 straps and to the slices' M5
@@ -320,6 +327,20 @@ below them: M8 straps twice as dense change nothing, while M5 strap pairs
 every 2.7 um bring it to 8.6%. The grid is kept as planned until the strip's
 routing and power are settled, since every extra strap in the strip takes
 tracks from a strip that already overflows (see "Routing").
+
+The strip was fed worse than that plan assumed (run top-grid-2). The die's
+1.6 um VDD row at 229.2 um must keep 1 um from the slices' halo, and the
+layout tool drops it over the strip without a message, so the strip's VDD
+straps were fed only from the row at 269.2 um. VSS had one row, at 249.2 um.
+Each rail now has four 0.4 um M8 straps across the strip, the first VDD one
+at 229.2 um, with a stack on every M5 strap of its rail. The channels' M5
+straps get stacks where the slices' 0.4 um straps cross them, and M9
+straps come every 4 um, which keeps every feed point on a strap of its
+rail. The strip's new stacks take about 0.3% of the router's M6 capacity.
+Sign-off reads 2.92% on VDD and 4.19% on VSS, still over the top's 2%,
+worst at the east end of the strip, which has no VSS feed point east of
+x = 529.2 um. In that run the SRAMs draw 108 of the 143 mW of each rail,
+since sign-off adds the limits' 3 mW to the 3.78 mW of each SRAM's Liberty.
 
 Clocks and constraints
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -766,3 +766,25 @@ placed timing report of top-reset-1, top-local-1).
      - 256,090
      - not run
      - 14,244
+   * - top-local-1f
+     - 2026-12-23
+     - top-local-1e with the chain cells spread (not taken)
+     - top
+     - global route
+     - -1,679.8 at global route (placed -839.6, after the tree -1,018.5)
+     - not recorded
+     - not recorded
+     - 249,032
+     - not run
+     - not recorded
+   * - top-grid-2
+     - 2026-12-23
+     - b2bcbc2 on the routed top of top-reset-1's time
+     - top
+     - sign-off grid and ir
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not recorded

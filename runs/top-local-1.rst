@@ -93,6 +93,12 @@ own, with four threads:
      - -755.6, hold -62.3
      - 256,090, -1,314.1
      - 14,244
+   * - top-local-1f
+     - 1e with the chain cells spread over each pair's width
+     - -839.6
+     - -1,018.5
+     - 249,032, -1,679.8
+     - not recorded
 
 The kept decode modules lowered the overflow by a third in both pairs of
 runs that differ by them (1a against 1b, 1d against 1c), which is what
@@ -100,6 +106,10 @@ their RTL change rests on. The broadcast chains took the placed total
 slack down by a factor of eleven: the group memory's request paths no longer
 miss at placement. They did not lower the overflow. The chains cross a
 mean cut 462 times against 543, and the rest of the strip took the room.
+The chain cells clump below each pin channel, where the congestion map of
+1e is worst. Spreading them over each pair's width (1f) lowered the
+overflow by 3%, within the swing of such runs, and cost 315 ps of placed
+slack, so it was not taken.
 
 What still misses in 1e, at placement: the load row's request to the write
 merge and the texture port of the sequencer (-524.3 ps, nine gates over
