@@ -788,3 +788,14 @@ placed timing report of top-reset-1, top-local-1).
      - not run
      - not run
      - not recorded
+   * - slice-signoff-4
+     - 2026-12-23
+     - 97c8b8f
+     - slice
+     - sign-off, SIGNOFF PASS
+     - +5.3
+     - 0
+     - +2.5 FF
+     - 386
+     - 0
+     - 13,498
