@@ -799,3 +799,14 @@ placed timing report of top-reset-1, top-local-1).
      - 386
      - 0
      - 13,498
+   * - top-grid-3
+     - 2026-12-23
+     - b2bcbc2
+     - top
+     - detailed route, first starts only; GDS
+     - -1,879.9 at global route (placed -1,030.7, after the tree -1,146.4)
+     - -2,399,469 after the tree
+     - -99.9 after the tree, -337.1 SS at global route
+     - 297,473
+     - 675,532 after the first starts
+     - 13,499

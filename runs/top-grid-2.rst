@@ -84,3 +84,41 @@ second VSS feed row in the strip, which is the chip grid's to give, or the
 SRAMs taken at the 3 mW of the specification rather than 6.78 mW. The new
 stacks were not checked by the detailed router's DRC in this study, since
 the database's signal wires predate them.
+
+top-grid-3: the whole flow with the new grid
+--------------------------------------------
+
+The top was then built again from synthesis to GDS with the grid of
+b2bcbc2 and everything else as top-local-1e. Placement sees the new stacks
+only through the global router's congestion, which its routability mode
+reads, yet the placement came out different enough to move the slack by
+500 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-local-1e (2914f9a)
+     - top-grid-3 (b2bcbc2)
+   * - Placed setup WNS, TNS
+     - -524.3 ps, -201 ns
+     - -1,030.7 ps, -2,072 ns
+   * - Setup WNS after the tree
+     - -755.6 ps
+     - -1,146.4 ps
+   * - Global route overflow, WNS
+     - 256,090, -1,314.1 ps
+     - 297,473, -1,879.9 ps
+   * - Router violations after its first starts
+     - 401,884
+     - 675,532
+
+The worst paths are the same control paths as in top-local-1e, the load
+row's request into the write merge (ten gates) and the window grant to the
+grants and the lane request gates (19 buffers, 17 times their distance),
+now placed worse. The group memory's request paths stay close. These
+control paths swing with the placement. They need a fix of their own, in
+the floorplan or the RTL, rather than the grid's straps back out, since the
+0.3% of M6 that the stacks take cannot by itself account for the change.
+That was reasoned, not measured: no build of b2bcbc2 without the new
+straps was made.
