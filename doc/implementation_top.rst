@@ -1008,4 +1008,8 @@ the top reaches GDS and a whole sign-off run. Such a route is not a
 layout in any useful sense: the router stops after its first pass (735,121
 violations in top-release-1), the stage report times it with placement
 wires because the flow's extraction refuses its shorts, and the final
-report stops at that extraction once the DEF and netlist are written.
+report stops at that extraction once the DEF and netlist are written. In
+top-local-1e the router rested after its first starts with 401,884
+violations and some nets unrouted; the flow would then stop before it
+writes the database, so ``flow/top/route_unrouted.tcl`` writes it and the
+stage goes on.
