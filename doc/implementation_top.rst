@@ -851,14 +851,15 @@ as use.
    :width: 600
    :alt: global route use of the top, worst layer per gcell
 
-The global route of run top-split-3, drawn by
+The global route of run top-grid-3 (b2bcbc2), drawn by
 ``flow/common/congestion_picture.py`` from the grt stage's gcell table: the
 use of the worst layer in each gcell, blue under 70%, yellow at 100%, red to
 120% and magenta above. Over the slices M1 to M5 are blocked and count as
 full, so the slices show yellow. The strip is over its tracks along its
 whole length east of the sequencer, worst over the SRAMs, where only M6 runs
-east to west, and in the band below them, and the router spills onto the
-northern 20 um of the slices.
+east to west, and at the foot of each pair's pin channel, where the
+broadcast chains stand, and the router spills onto the northern 20 um of
+the slices. The sequencer's block at the west end is under its tracks.
 
 After every global route the grt stage also writes the wire of each RTL
 signal group (``flow/top/net_spans.tcl``, ``reports/net_spans.txt``): the
