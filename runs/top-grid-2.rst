@@ -122,3 +122,12 @@ the floorplan or the RTL, rather than the grid's straps back out, since the
 0.3% of M6 that the stacks take cannot by itself account for the change.
 That was reasoned, not measured: no build of b2bcbc2 without the new
 straps was made.
+
+On this database ``signoff run --only grid,ir`` gave::
+
+  PASS  grid         7 of 7 items passed, 78 s
+  fail drop/VDD: 3.4263 % (at most 2), 24 mV at u_group_memory.u_grant.round_store (571.482, 285.93)
+  fail drop/VSS: 4.193 % (at most 2), 29.4 mV at u_group_memory.u_banks.u_bank15.u_macro (560.585, 260.544)
+
+VDD reads higher than in top-grid-2 (2.92%), on a placement with other
+cells at the north-east corner; VSS is the same.
