@@ -810,3 +810,14 @@ placed timing report of top-reset-1, top-local-1).
      - 297,473
      - 675,532 after the first starts
      - 13,499
+   * - top-signoff-2
+     - 2026-12-23
+     - the database of top-local-1e, configuration of 97c8b8f
+     - top
+     - sign-off, stopped after 2 h 20 min (15 checks pass, clocks open)
+     - not reached
+     - not reached
+     - not reached
+     - 256,090
+     - 401,884 after the first starts
+     - 14,244
