@@ -89,6 +89,7 @@ top-place: top-floorplan
 	  $(call top_picture,$(TOP_PLACE)/3_place)' \
 	  $(TOP_FLOORPLAN)/stamp $(TOP_CONFIG) $(TOP_SDC) $(CAVY_ROOT)/tools/flow.mk \
 	  $(CAVY_ROOT)/flow/top/prepare.tcl $(CAVY_ROOT)/flow/top/port_buffers.tcl $(CAVY_ROOT)/flow/top/placed.tcl \
+	  $(CAVY_ROOT)/flow/top/place_sizing.tcl \
 	  $(CAVY_ROOT)/flow/common/scan_stitch.tcl $(CAVY_ROOT)/flow/top/picture.py $(TOP_HOOKS)
 
 # clock tree: SRAM clocks off the tree builder and back on the register

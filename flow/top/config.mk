@@ -48,6 +48,7 @@ export DONT_BUFFER_PORTS = 1
 export PRE_GLOBAL_PLACE_TCL = $(DESIGN_HOME)/flow/top/port_buffers.tcl
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_HOME)/flow/top/placed.tcl
 export PRE_RESIZE_TCL = $(DESIGN_HOME)/flow/top/prepare.tcl
+export POST_DETAIL_PLACE_TCL = $(DESIGN_HOME)/flow/top/place_sizing.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(DESIGN_HOME)/flow/top/prepare.tcl
 
 # clock tree

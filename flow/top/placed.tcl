@@ -101,8 +101,11 @@ foreach copy [$block getInsts] {
 # each pair, fed from the chain. The pin channels have no room for these
 # 4,500 cells (12,181 sites short), so they stand in the free rows just
 # below the SRAMs, where the band's horizontal tracks run.
-set chain_cell [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
-set invert_cell [[ord::get_db] findMaster INVx3_ASAP7_75t_R]
+#
+# The chain buffers were BUFx4 in RVT at first, 95 ps a link and 760 ps from
+# the west lanes to pair 7 (run top-rebuild-1). They are BUFx6f in LVT now.
+set chain_cell [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+set invert_cell [[ord::get_db] findMaster INVx3_ASAP7_75t_L]
 set below [ord::microns_to_dbu 2.16]
 set broadcasts {}
 foreach net [$block getNets] {
@@ -213,6 +216,32 @@ dict for {name broadcast} $broadcasts {
   }
 }
 utl::info FLW 994 "placed: broadcast nets chained through the pairs with $chained buffers, $inverters pair inverters, $removed column inverters removed"
+
+# Return chain links
+# Each link of a return chain drives about 56 um of wire to the next pair,
+# and synthesis left the smallest RVT gate there, 122 ps a link (run
+# top-rebuild-1). The repairs did not size them, since the top misses the
+# clock by far, so each gate that drives a wire out of its pair becomes the
+# double-strength LVT cell of its function.
+set sized 0
+foreach inst [$block getInsts] {
+  if {![regexp {^u_group_memory\.u_return\.g_pair\\?\[(\d+)\\?\]\.} [$inst getName] -> pair]} continue
+  set output [$inst findITerm Y]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+  set leaves 0
+  foreach load [::plan::loads_of $output] {
+    set name [[$load getInst] getName]
+    if {[string match *.g_lane* $name]} { set leaves 1 }
+    if {[regexp {\.g_pair\\?\[(\d+)\\?\]\.} $name -> other] && $other != $pair} { set leaves 1 }
+  }
+  if {!$leaves} continue
+  if {![regexp {^(.+)x(p?\d+f?)_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> function]} continue
+  set stronger [[ord::get_db] findMaster ${function}x2_ASAP7_75t_L]
+  if {$stronger eq "NULL"} continue
+  $inst swapMaster $stronger
+  incr sized
+}
+utl::info FLW 995 "placed: $sized return chain links sized up"
 
 # scan chains of the top's own flops
 source [file dirname [info script]]/../common/scan_stitch.tcl

@@ -29,11 +29,12 @@ proc region_group {block name box} {
 # bank logic in the pin channels
 # Each SRAM pair's shared pin channel holds the logic that serves its two
 # banks alone: the gates that drive the SRAM pins with the rest of the row
-# select, the store data selects with their registers, and the pair's link
-# of the return chains. The SRAM outputs then stay in the channel, and only
-# the lanes' requests and the chains' words run along the strip. Left to the
-# placer, the selects spread toward the lanes and the request words crossed
-# the strip 1,245 times at a mean cut, against 752 (run top-xbar-1).
+# select, the store data selects with their registers, the grant decode of
+# each bank, and the pair's link of the return chains. The SRAM outputs then
+# stay in the channel, and only the lanes' requests and the chains' words run
+# along the strip. Left to the placer, the selects spread toward the lanes
+# and the request words crossed the strip 1,245 times at a mean cut, against
+# 752 (run top-xbar-1).
 set banks {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -43,6 +44,8 @@ foreach inst [$block getInsts] {
     if {$data ne "NULL"} { dict lappend banks [expr {$bank / 2}] {*}[::plan::private_cone $data 6] }
   } elseif {[regexp {^u_group_memory\.u_return\.g_pair\\?\[(\d+)\\?\]\.} $name -> pair]} {
     dict lappend banks $pair $inst
+  } elseif {[regexp {^u_group_memory\.u_banks\.g_grant\\?\[(\d+)\\?\]\.} $name -> bank]} {
+    dict lappend banks [expr {$bank / 2}] $inst
   } elseif {[regexp {^u_group_memory\.u_banks\.u_bank(\d+)\.} $name -> bank]} {
     set sram_height [ord::dbu_to_microns [[$inst getMaster] getHeight]]
     foreach input [$inst getITerms] {
