@@ -821,3 +821,36 @@ placed timing report of top-reset-1, top-local-1).
      - 256,090
      - 401,884 after the first starts
      - 14,244
+   * - top-rebuild-1
+     - 2026-12-23
+     - 254dfff
+     - top
+     - detailed route, first starts only; GDS
+     - -1,879.9 at global route (placed -1,030.7, after the tree -1,146.4)
+     - -2,399,469 after the tree
+     - -99.9 after the tree, -337.1 SS at global route
+     - 297,473
+     - not counted
+     - 13,499
+   * - top-signoff-3
+     - 2026-12-23
+     - 254dfff
+     - top
+     - sign-off, SIGNOFF FAIL (20 checks pass)
+     - -1,657.6
+     - not reported
+     - -187.9
+     - 297,473
+     - 10 of 13 deck rules fail
+     - 13,499
+   * - top-sizing-1g
+     - 2026-12-23
+     - 95e02c2
+     - top
+     - global route
+     - -1,070.9 at global route (placed -277.6, after the tree -626.1)
+     - -313,720 placed, -542,923 after the tree
+     - -72.6 after the tree, -310.4 SS at global route
+     - 245,318
+     - not run
+     - 14,115
