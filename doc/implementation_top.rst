@@ -444,6 +444,18 @@ average over all layers. The top misses the clock by far:
    * - Top's cells, taps and SRAMs over the die less the slices
      - 67.0%
 
+Since run top-sizing-1 a hook after detailed placement
+(``flow/top/place_sizing.tcl``) mends the weak cells that setup repair
+leaves while the top misses the clock by far. Each buffer of the slew repair
+that drives 30 um or more of net becomes a BUFx6f in LVT, every RVT gate or
+flop on a late path takes the LVT cell of the same outline, and the latest
+gates, up to 6% of the cells, take SLVT. The broadcast chain buffers are
+BUFx6f in LVT, the return chain links the double-strength LVT gate of their
+function, and each bank's grant decode stands in its pair's channel. The
+placed slack went from -1,030.7 to -277.6 ps and the total from -2,072 to
+-314 ns, with 6.9% of the cells in SLVT. The figures in the rest of this
+section come from the earlier runs they name.
+
 Nearly all of the miss lies in logic that spans the strip within one cycle,
 or in gates that the RTL puts after a register where no row lies near. The
 report lines read::
