@@ -159,9 +159,9 @@ set_false_path -from [get_ports {scan_in[*]}]
 set_false_path -to [get_ports {scan_out[*]}]
 
 # The reset pins are asynchronous. In this mode they reach their domains only
-# through the reset synchronizers, and the test bypass beside them is held
-# off by test_mode, which the timer cannot see through the gates that merge
-# the two. Every path from a reset pin is therefore bounded as a crossing.
+# through the reset synchronizers: the test bypasses beside them are
+# selectors of kit cells (cavy_test_select) that test_mode, held at 0, shuts.
+# Every path from a reset pin is bounded as a crossing.
 foreach {pin domain} {rst_core_n core rst_fabric_n fabric rst_reg_n reg} {
   set_input_delay {*}[set $domain] 0 [get_ports $pin]
   # asynchronous crossing, bounded by one core period

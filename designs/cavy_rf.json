@@ -6,6 +6,7 @@
     "rtl/common/cavy_reset_sync.sv",
     "rtl/common/cavy_sram_256x64.sv",
     "rtl/common/cavy_sync2.sv",
+    "rtl/common/cavy_test_select.sv",
     "rtl/slice/cavy_slice.sv",
     "rtl/slice/cavy_slice_banks.sv",
     "rtl/slice/cavy_slice_command.sv",

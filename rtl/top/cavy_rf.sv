@@ -72,6 +72,7 @@ module cavy_rf
   logic [1:0] reset_history;
   logic [SLICES-1:0] op_valid_clear_q;
   logic [SLICES-1:0] slice_op_valid;
+  logic reset_fabric_load;
   logic [L2_GROUPS-1:0] reset_fabric_east_q;
   logic fabric_test_clear;
   logic [L2_BITS-1:0] l2_out_clear;
@@ -158,7 +159,14 @@ module cavy_rf
   // flop, so that it changes on the same edges as the synchronized reset and
   // no net from the pin spans the strip. In test mode the copies load the pin
   // and follow it one edge later.
-  assign reset_core_load = test_mode ? !rst_core_n : reset_core_next;
+  // The test bypasses are selectors of kit cells (cavy_test_select), which
+  // synthesis cannot merge with the logic behind them.
+  cavy_test_select u_reset_core_load (
+    .test_mode  (test_mode),
+    .test_value (!rst_core_n),
+    .func_value (reset_core_next),
+    .selected   (reset_core_load)
+  );
 
   always_ff @(posedge clk_core) begin
     reset_sequencer_q <= reset_core_load;
@@ -172,7 +180,14 @@ module cavy_rf
     slice_reset_q <= {SLICES{!reset_core}};
   end
 
-  assign slice_reset_n = test_mode ? {SLICES{rst_core_n}} : slice_reset_q;
+  for (genvar slice = 0; slice < SLICES; slice++) begin : g_slice_reset
+    cavy_test_select u_select (
+      .test_mode  (test_mode),
+      .test_value (rst_core_n),
+      .func_value (slice_reset_q[slice]),
+      .selected   (slice_reset_n[slice])
+    );
+  end
 
   // slices
   cavy_slice u_slice0 (
@@ -403,8 +418,15 @@ module cavy_rf
   // one edge later, and the pin clears l2_out at once by a net of its own.
   // This keeps the test bypass off the net from each copy to its gates,
   // since a bypass gate there was placed beside the test pins.
+  cavy_test_select u_reset_fabric_load (
+    .test_mode  (test_mode),
+    .test_value (!rst_fabric_n),
+    .func_value (reset_fabric_next),
+    .selected   (reset_fabric_load)
+  );
+
   always_ff @(posedge clk_fabric) begin
-    reset_fabric_east_q <= {L2_GROUPS{test_mode ? !rst_fabric_n : reset_fabric_next}};
+    reset_fabric_east_q <= {L2_GROUPS{reset_fabric_load}};
   end
 
   cavy_l2_stage #(
