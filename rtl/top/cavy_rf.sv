@@ -64,7 +64,7 @@ module cavy_rf
   logic reset_core_next;
   logic reset_fabric_next;
   logic reset_reg_next;
-  logic reset_core_load;
+  logic [SLICES+1:0] reset_core_load;
   logic reset_sequencer_q;
   logic reset_memory_q;
   logic [SLICES-1:0] slice_reset_q;
@@ -72,7 +72,7 @@ module cavy_rf
   logic [1:0] reset_history;
   logic [SLICES-1:0] op_valid_clear_q;
   logic [SLICES-1:0] slice_op_valid;
-  logic reset_fabric_load;
+  logic [L2_GROUPS-1:0] reset_fabric_load;
   logic [L2_GROUPS-1:0] reset_fabric_east_q;
   logic fabric_test_clear;
   logic [L2_BITS-1:0] l2_out_clear;
@@ -160,17 +160,21 @@ module cavy_rf
   // no net from the pin spans the strip. In test mode the copies load the pin
   // and follow it one edge later.
   // The test bypasses are selectors of kit cells (cavy_test_select), which
-  // synthesis cannot merge with the logic behind them.
-  cavy_test_select u_reset_core_load (
-    .test_mode  (test_mode),
-    .test_value (!rst_core_n),
-    .func_value (reset_core_next),
-    .selected   (reset_core_load)
-  );
+  // synthesis cannot merge with the logic behind them. Each copy has its own,
+  // so that it can stand beside the copy: one selector shared by copies far
+  // apart was placed between them and lengthened every path.
+  for (genvar copy = 0; copy < SLICES + 2; copy++) begin : g_reset_core_load
+    cavy_test_select u_select (
+      .test_mode  (test_mode),
+      .test_value (!rst_core_n),
+      .func_value (reset_core_next),
+      .selected   (reset_core_load[copy])
+    );
+  end
 
   always_ff @(posedge clk_core) begin
-    reset_sequencer_q <= reset_core_load;
-    reset_memory_q <= reset_core_load;
+    reset_sequencer_q <= reset_core_load[0];
+    reset_memory_q <= reset_core_load[1];
   end
 
   // The slices take their reset one edge after the top, from a copy beside
@@ -274,7 +278,9 @@ module cavy_rf
   // near the pins and the reset synchronizer is at the far west edge.
   always_ff @(posedge clk_core) begin
     reset_history <= {reset_history[0], reset_core};
-    op_valid_clear_q <= {SLICES{reset_core_load | reset_core | (|reset_history)}};
+    for (int slice = 0; slice < SLICES; slice++) begin
+      op_valid_clear_q[slice] <= reset_core_load[slice + 2] | reset_core | (|reset_history);
+    end
   end
 
   assign alu_op_valid = slice_op_valid & ~op_valid_clear_q;
@@ -418,15 +424,17 @@ module cavy_rf
   // one edge later, and the pin clears l2_out at once by a net of its own.
   // This keeps the test bypass off the net from each copy to its gates,
   // since a bypass gate there was placed beside the test pins.
-  cavy_test_select u_reset_fabric_load (
-    .test_mode  (test_mode),
-    .test_value (!rst_fabric_n),
-    .func_value (reset_fabric_next),
-    .selected   (reset_fabric_load)
-  );
+  for (genvar group = 0; group < L2_GROUPS; group++) begin : g_reset_fabric_load
+    cavy_test_select u_select (
+      .test_mode  (test_mode),
+      .test_value (!rst_fabric_n),
+      .func_value (reset_fabric_next),
+      .selected   (reset_fabric_load[group])
+    );
+  end
 
   always_ff @(posedge clk_fabric) begin
-    reset_fabric_east_q <= {L2_GROUPS{reset_fabric_load}};
+    reset_fabric_east_q <= reset_fabric_load;
   end
 
   cavy_l2_stage #(
