@@ -99,7 +99,8 @@ stage = "layout"
 reason = "scan flops are swapped in and stitched by location after placement"
 
 # Supply feed points: the chip grid feeds each rail where its own M8 and M9
-# straps cross, on a 40 um pitch both ways (flow/top/pdn.tcl).
+# straps cross, on a 40 um pitch both ways (flow/top/pdn.tcl), up to the
+# die's east edge (VSS at x = 569.2 um).
 [power]
 sources.VDD = [
   ["M9", 29.2, 29.2], ["M9", 69.2, 29.2], ["M9", 109.2, 29.2], ["M9", 149.2, 29.2], ["M9", 189.2, 29.2], ["M9", 229.2, 29.2], ["M9", 269.2, 29.2], ["M9", 309.2, 29.2], ["M9", 349.2, 29.2], ["M9", 389.2, 29.2], ["M9", 429.2, 29.2], ["M9", 469.2, 29.2], ["M9", 509.2, 29.2], ["M9", 549.2, 29.2],
@@ -111,13 +112,13 @@ sources.VDD = [
   ["M9", 29.2, 269.2], ["M9", 69.2, 269.2], ["M9", 109.2, 269.2], ["M9", 149.2, 269.2], ["M9", 189.2, 269.2], ["M9", 229.2, 269.2], ["M9", 269.2, 269.2], ["M9", 309.2, 269.2], ["M9", 349.2, 269.2], ["M9", 389.2, 269.2], ["M9", 429.2, 269.2], ["M9", 469.2, 269.2], ["M9", 509.2, 269.2], ["M9", 549.2, 269.2],
 ]
 sources.VSS = [
-  ["M9", 9.2, 9.2], ["M9", 49.2, 9.2], ["M9", 89.2, 9.2], ["M9", 129.2, 9.2], ["M9", 169.2, 9.2], ["M9", 209.2, 9.2], ["M9", 249.2, 9.2], ["M9", 289.2, 9.2], ["M9", 329.2, 9.2], ["M9", 369.2, 9.2], ["M9", 409.2, 9.2], ["M9", 449.2, 9.2], ["M9", 489.2, 9.2], ["M9", 529.2, 9.2],
-  ["M9", 9.2, 49.2], ["M9", 49.2, 49.2], ["M9", 89.2, 49.2], ["M9", 129.2, 49.2], ["M9", 169.2, 49.2], ["M9", 209.2, 49.2], ["M9", 249.2, 49.2], ["M9", 289.2, 49.2], ["M9", 329.2, 49.2], ["M9", 369.2, 49.2], ["M9", 409.2, 49.2], ["M9", 449.2, 49.2], ["M9", 489.2, 49.2], ["M9", 529.2, 49.2],
-  ["M9", 9.2, 89.2], ["M9", 49.2, 89.2], ["M9", 89.2, 89.2], ["M9", 129.2, 89.2], ["M9", 169.2, 89.2], ["M9", 209.2, 89.2], ["M9", 249.2, 89.2], ["M9", 289.2, 89.2], ["M9", 329.2, 89.2], ["M9", 369.2, 89.2], ["M9", 409.2, 89.2], ["M9", 449.2, 89.2], ["M9", 489.2, 89.2], ["M9", 529.2, 89.2],
-  ["M9", 9.2, 129.2], ["M9", 49.2, 129.2], ["M9", 89.2, 129.2], ["M9", 129.2, 129.2], ["M9", 169.2, 129.2], ["M9", 209.2, 129.2], ["M9", 249.2, 129.2], ["M9", 289.2, 129.2], ["M9", 329.2, 129.2], ["M9", 369.2, 129.2], ["M9", 409.2, 129.2], ["M9", 449.2, 129.2], ["M9", 489.2, 129.2], ["M9", 529.2, 129.2],
-  ["M9", 9.2, 169.2], ["M9", 49.2, 169.2], ["M9", 89.2, 169.2], ["M9", 129.2, 169.2], ["M9", 169.2, 169.2], ["M9", 209.2, 169.2], ["M9", 249.2, 169.2], ["M9", 289.2, 169.2], ["M9", 329.2, 169.2], ["M9", 369.2, 169.2], ["M9", 409.2, 169.2], ["M9", 449.2, 169.2], ["M9", 489.2, 169.2], ["M9", 529.2, 169.2],
-  ["M9", 9.2, 209.2], ["M9", 49.2, 209.2], ["M9", 89.2, 209.2], ["M9", 129.2, 209.2], ["M9", 169.2, 209.2], ["M9", 209.2, 209.2], ["M9", 249.2, 209.2], ["M9", 289.2, 209.2], ["M9", 329.2, 209.2], ["M9", 369.2, 209.2], ["M9", 409.2, 209.2], ["M9", 449.2, 209.2], ["M9", 489.2, 209.2], ["M9", 529.2, 209.2],
-  ["M9", 9.2, 249.2], ["M9", 49.2, 249.2], ["M9", 89.2, 249.2], ["M9", 129.2, 249.2], ["M9", 169.2, 249.2], ["M9", 209.2, 249.2], ["M9", 249.2, 249.2], ["M9", 289.2, 249.2], ["M9", 329.2, 249.2], ["M9", 369.2, 249.2], ["M9", 409.2, 249.2], ["M9", 449.2, 249.2], ["M9", 489.2, 249.2], ["M9", 529.2, 249.2],
+  ["M9", 9.2, 9.2], ["M9", 49.2, 9.2], ["M9", 89.2, 9.2], ["M9", 129.2, 9.2], ["M9", 169.2, 9.2], ["M9", 209.2, 9.2], ["M9", 249.2, 9.2], ["M9", 289.2, 9.2], ["M9", 329.2, 9.2], ["M9", 369.2, 9.2], ["M9", 409.2, 9.2], ["M9", 449.2, 9.2], ["M9", 489.2, 9.2], ["M9", 529.2, 9.2], ["M9", 569.2, 9.2],
+  ["M9", 9.2, 49.2], ["M9", 49.2, 49.2], ["M9", 89.2, 49.2], ["M9", 129.2, 49.2], ["M9", 169.2, 49.2], ["M9", 209.2, 49.2], ["M9", 249.2, 49.2], ["M9", 289.2, 49.2], ["M9", 329.2, 49.2], ["M9", 369.2, 49.2], ["M9", 409.2, 49.2], ["M9", 449.2, 49.2], ["M9", 489.2, 49.2], ["M9", 529.2, 49.2], ["M9", 569.2, 49.2],
+  ["M9", 9.2, 89.2], ["M9", 49.2, 89.2], ["M9", 89.2, 89.2], ["M9", 129.2, 89.2], ["M9", 169.2, 89.2], ["M9", 209.2, 89.2], ["M9", 249.2, 89.2], ["M9", 289.2, 89.2], ["M9", 329.2, 89.2], ["M9", 369.2, 89.2], ["M9", 409.2, 89.2], ["M9", 449.2, 89.2], ["M9", 489.2, 89.2], ["M9", 529.2, 89.2], ["M9", 569.2, 89.2],
+  ["M9", 9.2, 129.2], ["M9", 49.2, 129.2], ["M9", 89.2, 129.2], ["M9", 129.2, 129.2], ["M9", 169.2, 129.2], ["M9", 209.2, 129.2], ["M9", 249.2, 129.2], ["M9", 289.2, 129.2], ["M9", 329.2, 129.2], ["M9", 369.2, 129.2], ["M9", 409.2, 129.2], ["M9", 449.2, 129.2], ["M9", 489.2, 129.2], ["M9", 529.2, 129.2], ["M9", 569.2, 129.2],
+  ["M9", 9.2, 169.2], ["M9", 49.2, 169.2], ["M9", 89.2, 169.2], ["M9", 129.2, 169.2], ["M9", 169.2, 169.2], ["M9", 209.2, 169.2], ["M9", 249.2, 169.2], ["M9", 289.2, 169.2], ["M9", 329.2, 169.2], ["M9", 369.2, 169.2], ["M9", 409.2, 169.2], ["M9", 449.2, 169.2], ["M9", 489.2, 169.2], ["M9", 529.2, 169.2], ["M9", 569.2, 169.2],
+  ["M9", 9.2, 209.2], ["M9", 49.2, 209.2], ["M9", 89.2, 209.2], ["M9", 129.2, 209.2], ["M9", 169.2, 209.2], ["M9", 209.2, 209.2], ["M9", 249.2, 209.2], ["M9", 289.2, 209.2], ["M9", 329.2, 209.2], ["M9", 369.2, 209.2], ["M9", 409.2, 209.2], ["M9", 449.2, 209.2], ["M9", 489.2, 209.2], ["M9", 529.2, 209.2], ["M9", 569.2, 209.2],
+  ["M9", 9.2, 249.2], ["M9", 49.2, 249.2], ["M9", 89.2, 249.2], ["M9", 129.2, 249.2], ["M9", 169.2, 249.2], ["M9", 209.2, 249.2], ["M9", 249.2, 249.2], ["M9", 289.2, 249.2], ["M9", 329.2, 249.2], ["M9", 369.2, 249.2], ["M9", 409.2, 249.2], ["M9", 449.2, 249.2], ["M9", 489.2, 249.2], ["M9", 529.2, 249.2], ["M9", 569.2, 249.2],
 ]
 
 # coverage exclusions
