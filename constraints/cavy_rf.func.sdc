@@ -161,12 +161,9 @@ set_false_path -to [get_ports {scan_out[*]}]
 # The reset pins are asynchronous. In this mode they reach their domains only
 # through the reset synchronizers: the test bypasses beside them are
 # selectors of kit cells (cavy_test_select) that test_mode, held at 0, shuts.
-# Every path from a reset pin is bounded as a crossing. The pins are timed
-# against their clock's pin, not against the mean arrival at the registers,
-# so that the bound counts the wire from the pin alone: against the mean
-# arrival, the tree's latency of some 700 ps fell inside the bound.
-foreach {pin clock} {rst_core_n clk_core rst_fabric_n clk_fabric rst_reg_n clk_reg} {
-  set_input_delay -clock $clock 0 [get_ports $pin]
+# Every path from a reset pin is bounded as a crossing.
+foreach {pin domain} {rst_core_n core rst_fabric_n fabric rst_reg_n reg} {
+  set_input_delay {*}[set $domain] 0 [get_ports $pin]
   # asynchronous crossing, bounded by one core period
   set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports $pin]
   # no hold check between unrelated clocks

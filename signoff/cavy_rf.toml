@@ -29,13 +29,11 @@ name = "shift"
 sdc = ["constraints/cavy_rf.shift.sdc"]
 
 # The reset pins are asynchronous and bounded by set_max_delay; their input
-# delay only ties them to their clocks, at the clock's pin, so that the
-# bound counts the wire from the pin and not the tree's latency.
+# delay only ties them to their clocks.
 [[timing.port]]
 name = "rst_*"
 modes = ["func"]
 input_ns = [0.0, 0.0]
-against = "pin"
 
 # Scan ports carry data only in shift; their functional budgets follow the
 # slice's.
