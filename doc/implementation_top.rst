@@ -403,12 +403,17 @@ The synchronizers are found by their instance names in the netlist. The scan
 flops are swapped in during the floorplan, which rebuilds every flop, so the
 floorplan hook reads the constraints again after the swap.
 
-In functional mode ``scan_en`` and ``test_mode`` are held at 0. Synthesis
-merges the reset bypass into the gates that pick the synchronized reset, so
-the timer still sees paths from the reset pins through it, and the bound
-covers every path from a reset pin rather than the first stage alone. The
-scan ports carry their own delays and are declared false in this mode,
-since only shift uses them.
+In functional mode ``scan_en`` and ``test_mode`` are held at 0. Each reset
+bypass is a selector built of an inverter and an AO22 of the kit
+(``cavy_test_select``), one beside each synchronizer and each reset copy.
+When synthesis was free to merge the bypass into the logic behind it, it
+kept the mux's consensus term, and the timer then traced paths from the
+reset pins through it with ``test_mode`` at 0 (1.4 ns over the bound in
+top-signoff-3). With the selector, ``test_mode`` at 0 shuts the bypassed
+input, and the pin's paths end there. They still carry the bound, and since
+the pins' input delay counts from the mean clock arrival, that bound also
+holds the tree's latency (top-bypass-1). The scan ports carry their own
+delays and are declared false in this mode, since only shift uses them.
 
 In shift mode (``constraints/cavy_rf.shift.sdc``) all three clocks run at
 10 ns, ``scan_en`` and ``test_mode`` are held at 1, and every port has 3 ns.

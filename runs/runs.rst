@@ -854,3 +854,37 @@ placed timing report of top-reset-1, top-local-1).
      - 245,318
      - not run
      - 14,115
+   * - top-bypass-1a
+     - 2026-12-23
+     - 88a2c58
+     - top
+     - clock tree
+     - -596.6 after the tree (placed -315.0)
+     - -362,352 placed
+     - -69.8 after the tree
+     - not run
+     - not run
+     - not recorded
+   * - top-bypass-1b
+     - 2026-12-23
+     - 8ac28ed
+     - top
+     - GDS
+     - -949.9 at global route (placed -394.9, after the tree -567.9)
+     - -348,191 placed
+     - -69.9 after the tree, -287.8 SS at global route
+     - 250,817
+     - not recorded
+     - 14,174
+   * - top-bypass-1c
+     - 2026-12-23
+     - 9b6be02
+     - top
+     - GDS
+     - -962.1 at global route (placed -394.9, after the tree -696.4 on the
+       core reset pin)
+     - -348,191 placed, -681,449 after the tree
+     - -69.9 after the tree, -261.3 SS at global route
+     - 255,258
+     - 644,583 after the router's passes
+     - 14,165

@@ -1,0 +1,97 @@
+top-bypass-1: reset test bypasses the timer can switch off
+============================================================
+
+The worst setup paths of the top's whole sign-off run (top-signoff-3,
+254dfff, func, SS) started at the reset pins::
+
+  rst_core_n -> op_valid_clear_q[2]$_DFF_P_/D   -1.4474  (path delay group)
+  rst_core_n -> u_slice3/rst_core_n             -1.2075
+  rst_core_n -> u_reset_sync_core.stage1$_DFF_P_/D  -0.5722
+
+Cause
+-----
+
+Two things were wrong, and neither was the wire.
+
+* Synthesis had merged each ``test_mode`` bypass mux into the logic behind
+  it, as an OA222 with the consensus term of the mux: ``(!t | rst) & (t | q)
+  & (rst | q)``. With ``test_mode`` held at 0 the function no longer depends
+  on ``rst``, but the timer judges each gate alone, and the consensus term
+  keeps the arc from ``rst`` live. A three-gate netlist in the timer showed
+  it: under ``set_case_analysis 0`` on the select, no path ran through an
+  AO22 mux, and one still ran through the OA222.
+* The reset pins' input delay counted from the mean clock arrival at the
+  registers (765 ps on the routed tree), as every port budget does, so the
+  one-period bound on the asynchronous pin also held the tree's latency.
+  No placement could meet it.
+
+Fix
+---
+
+* The bypasses are now a selector of kit cells, an inverter and an AO22
+  (``cavy_test_select``), in the three reset synchronizers and on every reset
+  copy (a3596e7, 8ac28ed). Synthesis keeps instantiated cells, and the final
+  netlist still holds all 59 of them with ``test_mode`` on the AND of the
+  bypassed input.
+* The reset pins were timed against their clock's pin (88a2c58), so that
+  the bound counted the wire from the pin alone. Sign-off's lock check
+  refuses that (``timing.port.against`` outside the locked limits moves the
+  locked port budgets), and an SDC that does the same by itself moves them
+  just as much, so the change was taken back (9b6be02).
+
+The first version shared one selector between all copies of a reset. The
+placer put it beside the test pins, up to 600 um from the copies, and the
+fabric copies missed by 596.6 ps after the tree (run top-bypass-1a). With a
+selector for each copy (top-bypass-1b), the reset copies' paths rank with
+the rest. With the pins timed against their clock's pin and ``test_mode``
+at 0, every reset pin path met its bound after the tree, the worst by
+301 ps (the core synchronizer's first flop).
+
+Against the mean arrival (top-bypass-1c), the pin paths end at the
+selectors' bypassed inputs, which the timer keeps as endpoints of the
+bound, and they miss it by the tree's latency and their wire::
+
+  rst_core_n -> g_reset_core_load[4].u_select.u_select/A2   -696.4 ps
+                (input at the mean arrival, 1,436.4 ps data arrival)
+
+That is half the miss of top-signoff-3, but no layout can meet the bound
+while the tree's mean latency (some 670 ps after the tree) stands inside
+it. It stays open under the sign-off slack item.
+
+.. list-table:: Top, SS, 740 ps, four threads
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Placed WNS, TNS
+     - After the tree, hold
+     - Global route overflow, WNS
+   * - top-sizing-1g
+     - 95e02c2
+     - -277.6 ps, -314 ns
+     - -626.1 ps, -72.6 ps
+     - 245,318, -1,070.9 ps
+   * - top-bypass-1a
+     - 88a2c58
+     - -315.0 ps, -362 ns
+     - -596.6 ps (fabric reset copies), -69.8 ps
+     - not run
+   * - top-bypass-1b
+     - 8ac28ed, with 88a2c58's constraints
+     - -394.9 ps, -348 ns
+     - -567.9 ps, -69.9 ps
+     - 250,817, -949.9 ps
+   * - top-bypass-1c
+     - 9b6be02
+     - -394.9 ps, -348 ns
+     - -696.4 ps (the core reset pin), -69.9 ps
+     - 255,258, -962.1 ps
+
+The placed slack moved by 117 ps between these three runs with no change to
+the paths that failed. The group memory's request and return crossbars and
+the sequencer's accept fields into the queues lead each time, in a
+different order. The reset change only shifted the placement.
+
+The detailed route of top-bypass-1c ends its passes with 644,583
+violations, on the overflowed global route. Its whole sign-off run is
+top-signoff-4.
