@@ -74,12 +74,6 @@ from = ["u_core_regs.core_rdata"]
 reason = "held stable by the core while its acknowledge is up; the register side loads it only on the synchronized acknowledge"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_core_n"]
-to = ["op_valid_clear_q*", "slice_reset_q*", "reset_sequencer_q", "reset_memory_q", "reset_history*", "u_slice*.rst_core_n"]
-reason = "these paths pass only the test_mode bypass muxes of the core reset, which select the pin in test mode alone; in func test_mode is 0 and the registers load the synchronizer's first stage (cavy_reset_sync)"
-
-[[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_fabric_n", "rst_reg_n"]
 reason = "each domain's reset pin into the first stage of its reset synchronizer"
