@@ -95,3 +95,53 @@ different order. The reset change only shifted the placement.
 The detailed route of top-bypass-1c ends its passes with 644,583
 violations, on the overflowed global route. Its whole sign-off run is
 top-signoff-4.
+
+Sign-off of top-bypass-1c (top-signoff-4)
+-----------------------------------------
+
+The whole run on 9b6be02, with ``-j 10 --record``, started at 19:36. These
+checks had reported when this record was written; the timing audit (sdc,
+constrained, exceptions) and the checks after it (clocks, levels, goals,
+faults, record) were still running after 1 hour 50 minutes.
+
+.. list-table:: Top, whole sign-off, first-pass route
+   :header-rows: 1
+
+   * - Check
+     - top-signoff-3 (254dfff)
+     - top-signoff-4 (9b6be02)
+   * - setup, SS
+     - -1,657.6 ps, 7,574 endpoints
+     - -826.2 ps, 6,499 endpoints (bank 15 to lane 1's return register)
+   * - output setup, SS
+     - -371.4 ps (disp_ready)
+     - -47.6 ps (exp_data)
+   * - hold, SS
+     - -187.9 ps (scan inputs)
+     - -122.4 ps (tex_data into the texture beat registers)
+   * - electrical, SS
+     - slew at 5,906 pins
+     - slew at 3,065 pins (worst 3.87 ns, the test_mode net to the fabric
+       reset selectors), capacitance at 65
+   * - static IR drop
+     - 6.07% VDD, 7.31% VSS (slices at 75 mW each)
+     - 4.04% VDD, 2.78% VSS, with the slices at 0 W in the drop analysis
+   * - LVS shorts
+     - 453
+     - 471
+   * - routing rule items failing
+     - 43 of 47
+     - 41 of 45
+   * - DRC rules failing in the windows
+     - 10 of 13
+     - 10 of 13
+   * - crossings
+     - pass
+     - fail: the entry for the core reset's bypass matched no crossing
+
+The crossings entry listed the registers behind the old bypass muxes, and
+with the selectors nothing crosses there any more, so the entry was removed
+(ffd90e4). The drop analysis gave the four slices 0 W in this run, against
+75 mW each in top-signoff-3; why is not yet known, so the lower drop does not
+show a better grid. The test_mode net to the fabric reset selectors was
+left without buffers by the flow's repair.
