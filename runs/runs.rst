@@ -888,3 +888,14 @@ placed timing report of top-reset-1, top-local-1).
      - 255,258
      - 644,583 after the router's passes
      - 14,165
+   * - top-signoff-4
+     - 2026-12-23
+     - 9b6be02
+     - top
+     - sign-off, not ended when recorded (crossings fail on a stale entry)
+     - -826.2
+     - -1,274,000 (6,499 endpoints)
+     - -122.4
+     - 255,258
+     - 10 of 13 deck rules fail
+     - 14,165
