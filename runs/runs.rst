@@ -892,7 +892,7 @@ placed timing report of top-reset-1, top-local-1).
      - 2026-12-23
      - 9b6be02
      - top
-     - sign-off, not ended when recorded (crossings fail on a stale entry)
+     - sign-off, SIGNOFF FAIL (19 checks pass; crossings, levels and record fail)
      - -826.2
      - -1,274,000 (6,499 endpoints)
      - -122.4

@@ -99,10 +99,17 @@ top-signoff-4.
 Sign-off of top-bypass-1c (top-signoff-4)
 -----------------------------------------
 
-The whole run on 9b6be02, with ``-j 10 --record``, started at 19:36. These
-checks had reported when this record was written; the timing audit (sdc,
-constrained, exceptions) and the checks after it (clocks, levels, goals,
-faults, record) were still running after 1 hour 50 minutes.
+The whole run on 9b6be02, with ``-j 10 --record``, took 2 hours 8 minutes,
+most of it in the timing audit (sdc, constrained, exceptions, which pass)::
+
+  SIGNOFF FAIL cavy_rf (not signed off): 19 passed; failed: crossings,
+  levels, record; open: routing, ir, drc, lvs, parasitics, slack, clocks,
+  electrical
+
+``levels`` failed because the slice's GDS was written again by this build
+(its DEF is the same, the file's dates are not), and no slice run had
+judged that file yet. ``record`` failed only on the pending row that asked
+for it, which is now removed: the run wrote its figures to runs/signoff.csv.
 
 .. list-table:: Top, whole sign-off, first-pass route
    :header-rows: 1
@@ -138,6 +145,12 @@ faults, record) were still running after 1 hour 50 minutes.
    * - crossings
      - pass
      - fail: the entry for the core reset's bypass matched no crossing
+   * - port skew, SS
+     - 67.9 ps at 820 of 1,434 port registers
+     - 43.7 ps at 535 of 1,434
+   * - clock slew, TT
+     - 88.6 ps at 69 pins
+     - 129.5 ps at 107 pins
 
 The crossings entry listed the registers behind the old bypass muxes, and
 with the selectors nothing crosses there any more, so the entry was removed
