@@ -899,3 +899,14 @@ placed timing report of top-reset-1, top-local-1).
      - 255,258
      - 10 of 13 deck rules fail
      - 14,165
+   * - slice-signoff-5
+     - 2026-12-23
+     - cc8d3ff
+     - slice
+     - sign-off, SIGNOFF PASS (28 checks), on the slice GDS that the build of 9b6be02 wrote again (same DEF)
+     - +5.3
+     - 0
+     - +2.5
+     - not recorded
+     - 0
+     - 13,498

@@ -108,7 +108,9 @@ most of it in the timing audit (sdc, constrained, exceptions, which pass)::
 
 ``levels`` failed because the slice's GDS was written again by this build
 (its DEF is the same, the file's dates are not), and no slice run had
-judged that file yet. ``record`` failed only on the pending row that asked
+judged that file yet. The slice's whole run on it then passed
+(slice-signoff-5: SIGNOFF PASS, 28 checks, setup +5.3 ps, hold +2.5 ps).
+``record`` failed only on the pending row that asked
 for it, which is now removed: the run wrote its figures to runs/signoff.csv.
 
 .. list-table:: Top, whole sign-off, first-pass route
