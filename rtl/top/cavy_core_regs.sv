@@ -66,9 +66,10 @@ module cavy_core_regs
   );
 
   // An access starts only on a request seen low since the last start, or
-  // since reset. A request that falls while a window access runs has been
-  // dropped by the port, so that access ends without an acknowledge.
-  assign start = request_sync && armed && !win_valid;
+  // since reset, and never while the abort flag is up. A request that falls
+  // while a window access runs has been dropped by the port, so that access
+  // ends without an acknowledge.
+  assign start = request_sync && armed && !win_valid && !core_abort;
   assign window_access = core_address[15];
   assign register_write = start && !window_access && core_write;
 
