@@ -28,9 +28,31 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# The group memory SRAMs have a typical view only, so they take 10% either way.
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
+# SRAM corners
+# The SRAM has a typical view only (0.7 V, 25 C), so we scale it by the kit's
+# own spread between corners: the clock-to-output of its flops is 1.41 to
+# 1.59 times the typical at SS and 0.67 to 0.73 times at FF. SS takes the
+# upper ratio with the 5% of OCV on the delays (1.59 x 1.05) and on the setup
+# and hold constraints, FF the lower ratio early (0.67 x 0.95). The other
+# side of each corner keeps the 10% of a typical-only view, which lies beyond
+# the ratio. The flow's own sessions time both corners at once, so they take
+# the worse figure of each.
+set sram_corner both
+foreach name {CAVY_CORNER SIGNOFF_CORNER} {
+  if {[info exists ::env($name)]} { set sram_corner $::env($name) }
+}
+if {[info exists ::SIGNOFF_CORNER]} { set sram_corner $::SIGNOFF_CORNER }
+switch -- $sram_corner {
+  SS { set sram_derate {0.90 1.67 1.59} }
+  FF { set sram_derate {0.64 1.10 1.00} }
+  TT { set sram_derate {0.90 1.10 1.00} }
+  default { set sram_derate {0.64 1.67 1.59} }
+}
+lassign $sram_derate sram_early sram_late sram_check
+set_timing_derate -early -cell_delay $sram_early [get_lib_cells */fakeram_256x64]
+set_timing_derate -late -cell_delay $sram_late [get_lib_cells */fakeram_256x64]
+set_timing_derate -early -cell_check $sram_check [get_lib_cells */fakeram_256x64]
+set_timing_derate -late -cell_check $sram_check [get_lib_cells */fakeram_256x64]
 
 # Scan is off in functional mode, with the shift enable and the reset bypass
 # held low.

@@ -27,10 +27,10 @@ top_flow = $(TOP_PNR_FLOW) DESIGN_CONFIG=$(TOP_CONFIG) DESIGN_HOME=$(CAVY_ROOT) 
   LOG_DIR=$(1)/logs REPORTS_DIR=$(1)/reports OBJECTS_DIR=$(1)/objects
 
 # The fourth argument times a stage behind the clock tree, with wires from
-# placement or from extraction.
+# placement or from extraction, and the fifth names a corner other than SS.
 top_report = PLATFORM_DIR=$(KIT_DIR) SLICE_VIEWS=$(SLICE_VIEWS) STAGE_ODB=$(1) \
-  STAGE_SDC=$(TOP_SDC) STAGE_REPORTS=$(2) STAGE_TIMING=$(3) STAGE_TREE=$(4) \
-  $(PNR_RUN) $(CAVY_ROOT)/flow/top/report.tcl > $(2)/report.log 2>&1
+  STAGE_SDC=$(TOP_SDC) STAGE_REPORTS=$(2) STAGE_TIMING=$(3) STAGE_TREE=$(4) STAGE_CORNER=$(or $(5),SS) \
+  $(PNR_RUN) $(CAVY_ROOT)/flow/top/report.tcl > $(2)/report$(5).log 2>&1
 
 top_picture = PLATFORM_DIR=$(KIT_DIR) SLICE_VIEWS=$(SLICE_VIEWS) PICTURE_DEF=$(1).def \
   PICTURE_PNG=$(1).png klayout -zz -r $(CAVY_ROOT)/flow/top/picture.py > $(1).picture.log 2>&1
@@ -101,6 +101,7 @@ top-cts: top-place
 	  $(call top_flow,$(TOP_CTS)) do-cts > $(TOP_CTS)/flow.log 2>&1 && \
 	  $(call top_def,$(TOP_CTS),4_cts) >> $(TOP_CTS)/flow.log 2>&1 && \
 	  $(call top_report,$(TOP_CTS)/4_cts.odb,$(TOP_CTS)/reports,0,placement) && \
+	  $(call top_report,$(TOP_CTS)/4_cts.odb,$(TOP_CTS)/reports,0,placement,FF) && \
 	  $(call top_picture,$(TOP_CTS)/4_cts)' \
 	  $(TOP_PLACE)/stamp $(TOP_CONFIG) $(TOP_SDC) $(CAVY_ROOT)/tools/flow.mk \
 	  $(CAVY_ROOT)/flow/top/prepare.tcl $(CAVY_ROOT)/flow/top/cts.tcl $(CAVY_ROOT)/flow/top/cts_repair.tcl \

@@ -27,6 +27,7 @@ set kit [input PLATFORM_DIR]
 set view [input FLAT_VIEW]
 set mode [input FLAT_MODE]
 set corner [input FLAT_CORNER]
+set ::env(CAVY_CORNER) $corner
 set root [file normalize [file dirname [info script]]/..]
 if {$view ni {flat top slice}} { fail "FLAT_VIEW is $view" }
 if {$corner ni {SS FF}} { fail "FLAT_CORNER is $corner" }

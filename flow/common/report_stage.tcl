@@ -8,6 +8,7 @@ set kit $::env(PLATFORM_DIR)
 set out $::env(STAGE_REPORTS)
 set corner [expr {[info exists ::env(STAGE_CORNER)] ? $::env(STAGE_CORNER) : "SS"}]
 set suffix [expr {$corner eq "SS" ? "" : "_$corner"}]
+set ::env(CAVY_CORNER) $corner
 file mkdir $out
 
 foreach vt {RVT LVT SLVT} {
@@ -71,14 +72,18 @@ close $report
 # parasitics and the tree
 set timing [expr {[info exists ::env(STAGE_TIMING)] ? $::env(STAGE_TIMING) : 0}]
 if {$timing == 2} {
-  set ::clock_tree_built 1
-  read_sdc $::env(STAGE_SDC)
-  set_propagated_clock [all_clocks]
+  # The timer sees extracted wires only once they are read back as SPEF. The
+  # constraints follow them, so that the port delays' reference pin is picked
+  # with the wires, and the SPEF is read once more since the constraints'
+  # loads are timed wrongly until it is.
   source $kit/setRC.tcl
-  # The timer sees extracted wires only once they are read back as SPEF.
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $kit/rcx_patterns.rules
   write_spef $out/stage$suffix.spef
+  read_spef $out/stage$suffix.spef
+  set ::clock_tree_built 1
+  read_sdc $::env(STAGE_SDC)
+  set_propagated_clock [all_clocks]
   read_spef $out/stage$suffix.spef
 
   report_tns > $out/timing_summary$suffix.txt

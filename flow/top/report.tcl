@@ -1,9 +1,9 @@
-# Top stage report: the common cell counts and timing with the slice's slow
-# view, then the outline figures and the ten worst paths in full
+# Top stage report: the common cell counts and timing with the slice's view
+# of the report's corner, then the outline figures and the ten worst paths in full
 # Environment: as flow/common/report_stage.tcl, and SLICE_VIEWS. STAGE_TREE
 # (placement or extracted) times a stage behind the clock tree.
 
-read_liberty $::env(SLICE_VIEWS)/cavy_slice_SS.lib
+read_liberty $::env(SLICE_VIEWS)/cavy_slice_[expr {[info exists ::env(STAGE_CORNER)] ? $::env(STAGE_CORNER) : "SS"}].lib
 source [file dirname [info script]]/../common/report_stage.tcl
 
 # outline
@@ -52,29 +52,39 @@ if {[info exists ::env(STAGE_TIMING)] && $::env(STAGE_TIMING)} {
   report_checks -path_delay min -group_path_count 5 -digits 1 > $::env(STAGE_REPORTS)/hold_paths.txt
 }
 
-# timing behind the clock tree, at the slow corner
+# timing behind the clock tree, at the stage report's corner
+# The constraints follow the wires, so that the port delays' reference pin
+# is picked with them, and the wires are read again for the SDC's loads.
 if {[info exists ::env(STAGE_TREE)] && $::env(STAGE_TREE) ne ""} {
   set kit $::env(PLATFORM_DIR)
-  set ::clock_tree_built 1
-  read_sdc $::env(STAGE_SDC)
-  set_propagated_clock [all_clocks]
+  set spef $::env(STAGE_REPORTS)/stage$suffix.spef
   source $kit/setRC.tcl
   if {$::env(STAGE_TREE) eq "extracted"} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+    write_spef $spef
+    read_spef $spef
+  } else {
+    estimate_parasitics -placement
+  }
+  set ::clock_tree_built 1
+  read_sdc $::env(STAGE_SDC)
+  set_propagated_clock [all_clocks]
+  if {$::env(STAGE_TREE) eq "extracted"} {
+    read_spef $spef
   } else {
     estimate_parasitics -placement
   }
 
-  set summary [open $::env(STAGE_REPORTS)/timing_summary.txt w]
-  puts $summary [format "setup_wns_ps %.1f" [sta::worst_slack -max]]
-  puts $summary [format "setup_tns_ps %.1f" [sta::total_negative_slack -max]]
-  puts $summary [format "hold_wns_ps  %.1f" [sta::worst_slack -min]]
+  set summary [open $::env(STAGE_REPORTS)/timing_summary$suffix.txt w]
+  puts $summary [format "worst slack max %.1f" [sta::worst_slack -max]]
+  puts $summary [format "worst slack min %.1f" [sta::worst_slack -min]]
+  puts $summary [format "tns max %.1f" [sta::total_negative_slack -max]]
   close $summary
-  report_clock_skew > $::env(STAGE_REPORTS)/clock_skew.txt
+  report_clock_skew > $::env(STAGE_REPORTS)/clock_skew$suffix.txt
   report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {slew cap fanout} \
-    -digits 1 > $::env(STAGE_REPORTS)/worst_paths_full.txt
-  report_checks -path_delay min -group_path_count 5 -digits 1 > $::env(STAGE_REPORTS)/hold_paths.txt
-  report_check_types -max_slew -max_capacitance -violators > $::env(STAGE_REPORTS)/electrical.txt
-  report_failing_paths -format tsv -max_count 40 -file $::env(STAGE_REPORTS)/failing.tsv
+    -digits 1 > $::env(STAGE_REPORTS)/worst_paths_full$suffix.txt
+  report_checks -path_delay min -group_path_count 5 -digits 1 > $::env(STAGE_REPORTS)/hold_paths$suffix.txt
+  report_check_types -max_slew -max_capacitance -violators > $::env(STAGE_REPORTS)/electrical$suffix.txt
+  report_failing_paths -format tsv -max_count 40 -file $::env(STAGE_REPORTS)/failing$suffix.tsv
 }

@@ -8,6 +8,7 @@
 
 set kit $::env(PLATFORM_DIR)
 set corner $::env(VIEW_CORNER)
+set ::env(CAVY_CORNER) $corner
 set out $::env(VIEW_OUT)
 file mkdir $out
 
@@ -21,22 +22,25 @@ set design [[ord::get_db_block] getName]
 # The SDC is read without its driving cells (CAVY_NO_DRIVERS), which the
 # model would otherwise count into every arc.
 # A routed slice is timed with its tree, so the port budgets count from the
-# tree's mean arrival as they do at sign-off.
-set parasitics $::env(VIEW_PARASITICS)
-if {$parasitics eq "extracted"} {
-  set ::clock_tree_built 1
-}
-read_sdc $::env(VIEW_SDC)
+# tree's mean arrival as they do at sign-off. Its constraints follow the
+# extracted wires, as in the stage report.
 source $kit/setRC.tcl
-switch $parasitics {
+switch $::env(VIEW_PARASITICS) {
   extracted {
-    set_propagated_clock [all_clocks]
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $kit/rcx_patterns.rules
     write_spef $out/$design.spef
     read_spef $out/$design.spef
+    set ::clock_tree_built 1
+    read_sdc $::env(VIEW_SDC)
+    set_propagated_clock [all_clocks]
+    read_spef $out/$design.spef
   }
-  placement { estimate_parasitics -placement }
+  placement {
+    read_sdc $::env(VIEW_SDC)
+    estimate_parasitics -placement
+  }
+  default { read_sdc $::env(VIEW_SDC) }
 }
 
 # The top's tree drives the clock pin, so no source latency goes in.
