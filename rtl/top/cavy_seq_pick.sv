@@ -1,6 +1,7 @@
-// Pick among the queue heads, with ALU bundles first and the two contexts
-// alternating, and the texture, group memory and export heads round-robin
-// whenever no ALU head can issue and in every fourth cycle that one waits
+// Pick among the queue heads, with ALU bundles first and, when both contexts
+// are ready, the one not picked for the last ALU bundle first, and the
+// texture, group memory and export heads round-robin whenever no ALU head
+// can issue and in every fourth cycle that one waits
 module cavy_seq_pick (
   input  logic clk,
   input  logic reset,
