@@ -146,15 +146,17 @@ An entry holds the written location (a register component of a wavefront, or
 a temporary component of a context) and stands for exactly one write. When a
 word is accepted, each of its destinations takes a free entry, and each of
 its 16 fields (sources and destinations) is compared with every valid entry.
-The word's queue entry keeps a wait mask with one bit per table entry: the
-entries that match any of its sources (read after write) or destinations
-(write after write). The table is read only at this point.
+A malformed destination takes none. The word's queue entry keeps a wait mask
+with one bit per table entry: the entries that match any of its sources (read
+after write) or destinations (write after write). The table is read only at
+this point.
 
 When a write lands, its entry number is broadcast and cleared from every wait
 mask, and the entry is freed. A queue head is ready when its wait mask is
 empty, so the pick reads one registered bit per head and stays a small
 arbiter. A word that finds no free entry for its destinations, or a full
-queue, holds ``disp_ready`` low until it can be taken.
+queue, waits in the input register, and ``disp_ready`` is low until it moves
+to its queue.
 
 Reads after earlier reads need no wait. A write after an older read needs
 none either, because a word makes all its bank reads before any younger word
@@ -180,36 +182,49 @@ Picking a word
 --------------
 
 Among the eligible and ready heads, ALU bundles have priority. When both ALU
-heads are ready, the two contexts alternate. The texture, group memory and
-export heads are served round-robin in cycles in which no ALU head is ready,
-and every fourth cycle in which an ALU head waits. A head is also held back
-when its resources are not free:
+heads are ready, the context not picked for the last ALU bundle goes first.
+The texture, group memory and export heads are served round-robin in cycles
+in which no ALU head is ready, and every fourth cycle in which an ALU head
+waits. A head is also held back when its resources are not free:
 
-- an ALU bundle or export, when one of its bank reads would fall in a cycle
-  in which an ALU result row is written into that bank, or when the bank is
-  held for draining (see `Write merge`_);
-- a texture fetch, when ``FETCH_DEPTH`` (4) fetches are open;
+- an ALU bundle or export, when a bank read of its first command cycle would
+  fall in a cycle in which an ALU result row is written into that bank, or
+  when the bank is held for draining (see `Write merge`_);
+- a texture fetch (an empty mask included), when ``FETCH_DEPTH`` (4) fetches
+  are open;
 - a group memory word, when both of its ``GM_CREDITS`` (2) credits are in use,
   or when its bank reads fall as above;
-- an export, until the export buffer is empty.
+- an export (an empty mask included), until the export buffer is empty.
 
 Bank reads
 ----------
 
 Every bank read happens exactly two edges after the command cycle that orders
 it. A bundle whose sources need at most one row of each bank executes in one
-command cycle. A bundle that needs *n* rows of one bank (several sources in
-one component but in different registers) is spread over *n* command cycles,
-one row of each bank a cycle. No other word issues until its last command
-cycle, so it keeps its place in its wavefront's order until its last read has
-been scheduled. Its operands reach the ALU edge together, after the last
-read, and its last command cycle is its execution cycle. Temporary, zero and
-bypassed operands are taken in the first command cycle.
+command cycle. A bundle that needs several rows of one bank (several sources
+in one component but in different registers) takes more. In its first command
+cycle each bank reads the row of the bundle's first register source in that
+component, and the sources on those rows are loaded together with
+temporaries, zero and bypassed sources. Each later command cycle reads, in
+each bank, the row of the lowest source still pending, and a bank whose read
+would fall on an ALU row write waits a cycle. A bypassed source takes no
+later read. Only the first command cycle is checked against the calendar at
+the pick.
+
+No other word issues until the bundle's last command cycle, so it keeps its
+place in its wavefront's order until its last read has been scheduled. Its
+operands reach the ALU edge together, after the last read, and its last
+command cycle is its execution cycle.
 
 For example, a bundle whose sources are r0.x to r11.x needs 12 rows of bank x
-and takes 12 command cycles. A texture fetch of the same wavefront that
-writes r11 issues only after the twelfth, so its beat for r11.x lands after
-the bundle has read the old value.
+and, with none of them bypassed and no ALU row written into bank x meanwhile,
+takes 12 command cycles. A texture fetch of the same wavefront that writes r11
+issues only after the last, so its beat for r11.x lands after the bundle has
+read the old value. A bundle executed at command edge c that writes r1.y is
+followed by a bundle of the same wavefront reading r2.y in slot 2 and r1.y in
+slot 5, ready at c + 6. Bank y reads r2.y, and r1.y is taken from the result
+register, so the second bundle executes in one command cycle and its operands
+are at the ALU edge after c + 10.
 
 Throughput
 ----------
@@ -219,9 +234,8 @@ distinct components, no bank write falls on its read cycle, and none of its
 sources or destinations waits for an older write. This is the throughput
 target. A stream of bundles that each write the same temporary component does
 not reach it, because each waits six cycles for the one before (write after
-write). Bundles that write registers or temporaries do not slow
-the stream, because ALU result rows go straight into their banks in cycles
-that the calendar keeps free of reads.
+write). Writes to temporaries never slow the stream, and register writes
+slow it only where a read would fall on an ALU row's bank write.
 
 Slice pipeline and latencies
 ----------------------------
@@ -350,9 +364,9 @@ reads a register component written by a bundle executed six or seven cycles
 earlier is held back until its bank read falls after the bank write.
 
 The result register and the delayed result register each hold one bundle's
-four components. The top compares each source of the word in its command
-cycle with the destinations of the bundles executed six and seven cycles
-earlier, and selects the bypass in the command word.
+four components. The top compares each source of the word in its first
+command cycle with the destinations of the bundles executed six and seven
+cycles earlier, and selects the bypass in the command word.
 
 Write merge
 -----------
@@ -368,9 +382,9 @@ cycles and the ALU rows due in the next ten. A bank's port is given, in
 this order of priority, to the read ordered for the cycle, to an ALU result
 row, to the oldest buffered row, and to the row in the write register. A row
 in the write register that does not get the port is pushed into the buffer.
-An ALU row never meets a read, because the pick holds back any word whose
-read would fall on it. So the buffer only receives rows from the write
-register.
+An ALU row never meets a read, because a read that would fall on it is held
+back, at the pick or in a later command cycle of a bundle (see `Bank reads`_).
+So the buffer only receives rows from the write register.
 
 A texture beat or a load row is sent to the write register only when its
 bank's buffer has room for it, counting the rows already sent but not yet
@@ -432,9 +446,6 @@ only checked: when the tag differs from the expected one, the beat is
 consumed, nothing is written, the pending write of that component is cleared
 and the sticky ``tex_tag_error`` status bit is set. The fetch then moves on as
 if the beat had been written, so one bad beat never stalls the port.
-
-The texture unit shares the engine's core reset, so no beat of a fetch opened
-before a core reset arrives after it.
 
 Group memory
 ------------
@@ -523,7 +534,7 @@ the kept halves merged in at R + 3. A store therefore holds its bank for two
 cycles, and its read comes one edge after the single read that a load in
 the same round would make at R + 1. A core reset clears the store and merge
 flags, so a store row is written whole, or not at all if the reset takes
-effect before the edge of its write.
+effect before R + 2, the edge that sets its merge flag.
 
 A bank that takes a store row sits out the next round. A row taken in that
 round would read the SRAM in the cycle of the first row's write and reload
@@ -620,6 +631,10 @@ m, the slices at m + 2 (their reset comes through a register in the top and
 one at the slice's edge), and the first command reaches a slice no earlier
 than m + 3. A word can be accepted at edge m + 1.
 
+The texture unit shares the engine's core reset, so no beat of a fetch opened
+before a core reset arrives after it. The ALU lanes share it too, and no
+result of a bundle delivered before a core reset arrives after it.
+
 .. list-table:: What a reset of one domain alone does
    :header-rows: 1
 
@@ -629,23 +644,31 @@ than m + 3. A word can be accepted at edge m + 1.
      - Queues, scoreboard, sequencer, calendar, write buffers, group memory
        pipeline, open fetches, export buffer, status bits and counters are
        cleared. Words and beats in flight are dropped. SRAM contents and
-       temporaries are kept. An open register access is aborted (below).
+       temporaries are kept. An open register access ends as described
+       below.
    * - ``rst_fabric_n``
      - The two L2 stages are cleared and ``l2_out`` is zero. Nothing else.
    * - ``rst_reg_n``
      - The register port's own state, its sticky ``aborted`` bit included,
        is cleared and ``reg_ack`` is low. The core completes any access it
        has started and then waits for a new request. A write the core has
-       applied stays applied.
+       applied stays applied. The master shares this reset. It holds
+       ``reg_req`` low while the reset is in effect, and an access open when
+       the reset takes effect is dropped.
 
 A core reset during a register access is handled as follows. The core holds
 an abort flag from the edge at which its reset takes effect until the
 register side has acknowledged it through the synchronizers, so even a reset
-shorter than a ``clk_reg`` period is seen. The register side then ends any
-open access with ``reg_ack``, zero read data and the sticky ``aborted`` bit,
-drops its request to the core, and forwards no new request until the flag
-has cleared. A request made while the core is in reset therefore waits and is
-served after it. After its reset the core acts only on a request that it has
+shorter than a ``clk_reg`` period is seen. When the register side sees the
+flag, it drops its request to the core and forwards no new request until the
+flag has cleared. A request made while the core is in reset therefore waits
+and is served after it.
+
+An access that the core has not served when the reset takes effect ends with
+``reg_ack``, zero data and ``aborted`` set. One that it served just before may
+complete normally, or end as aborted with its write applied, because the
+core's acknowledge and its abort flag reach ``clk_reg`` through separate
+synchronizers. After its reset the core acts only on a request that it has
 seen low first, so a write is never applied twice. A request raised in the
 two or three ``clk_reg`` cycles after a core reset takes effect, before the
 register side has seen the abort flag, is forwarded and then ends as
@@ -691,9 +714,11 @@ Clocks and modes
      - 10 ns
      - the register port
 
-The three clocks are asynchronous. Only the register port crosses between
-them. Every crossing and asynchronous input is bounded by ``set_max_delay`` of
-one core period.
+The three clocks are asynchronous. Each clock may run at any frequency up to
+the one in the table, in any ratio to the others. ``clk_fabric`` and
+``clk_reg`` may stop, and core traffic does not depend on them. Only the
+register port crosses between the clocks. Every crossing and asynchronous
+input is bounded by ``set_max_delay`` of one core period.
 
 There are two modes, ``func`` and ``shift``. In ``shift`` all three clock
 ports run at 100 MHz with ``scan_en`` and ``test_mode`` at 1. Scan is full
