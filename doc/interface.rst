@@ -190,7 +190,7 @@ while ``reg_ack`` is high and is zero after a write. The master lowers
      - ``tex_beat_count``
      - RO
      - 0
-     - texture beats accepted, wrapping
+     - texture beats accepted, those with a wrong tag included, wrapping
    * - 0x0018
      - ``export_beat_count``
      - RO
@@ -200,7 +200,8 @@ while ``reg_ack`` is high and is zero after a write. The master lowers
      - ``gm_load_latency``
      - RO
      - 0
-     - cycles from the last group memory load's issue to its bank write
+     - cycles from the last group memory load's issue to its bank write.
+       Window reads do not change it.
    * - 0x0100
      - ``port_status``
      - RW1C
@@ -257,9 +258,11 @@ Requests that meet on one address or resource
    * - words of different wavefronts
      - the order between them is free
    * - a register access during a core reset
-     - a request raised during the reset waits and is served after it; an
-       access open when the reset takes effect completes with ``reg_ack``,
-       zero data and ``aborted`` set, and a write is never applied twice
+     - A request raised during the reset waits and is served after it. An
+       access that the core has not served when the reset takes effect ends
+       with ``reg_ack``, zero data and ``aborted`` set. One that it served
+       just before may complete normally, or end as aborted with its write
+       applied. A write is never applied twice.
    * - a write to ``status`` in the cycle a sticky bit is set
      - the bit stays set
    * - a clause word and a core reset on the same edge
