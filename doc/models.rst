@@ -341,8 +341,8 @@ Decisions
 ---------
 
 The specification does not settle the following points. The models take the
-choice given here, and the RTL must take the same one or the models must change
-with it.
+choice given here, except where `What the models leave out`_ says otherwise,
+and the RTL must take the same one or the models must change with it.
 
 - An ALU write clears its wait bits at c + 5, and a reader can take command
   edge c + 6, the earliest one in the bypass table.
@@ -353,11 +353,14 @@ with it.
   five edges after the first one executes. A testbench reproduces it by
   sweeping the dispatch gap between a bundle writing r1.y and a bundle reading
   r1.y from 0 to 10 cycles.
-- A bundle that needs two rows of one bank reads them in source order. All its
-  command cycles are checked against the calendar at the pick, and the
-  drain-limit hold is checked only there. The bypass is decided for every
-  source in the first command cycle, and the bank read of a bypassed row is
-  still made but not used.
+- In the first command cycle of a bundle that needs several rows of one bank,
+  each bank reads the row of the bundle's first register source in it. Each
+  later command cycle reads, in each bank, the row of the lowest source still
+  pending, and a bank whose read would fall on an ALU row write waits a cycle.
+  Only the first command cycle is checked against the calendar at the pick,
+  and the drain-limit hold is checked only there. The bypass is decided for
+  every source in the first command cycle, and a bypassed source takes no
+  later read.
 - A texture beat is loaded into the write register at the edge at which it is
   taken, and written at the next edge at the earliest. Load rows take the write
   register before beats, and ``tex_ready`` is low in a cycle in which a load
@@ -388,3 +391,7 @@ bank conflicts and has no export or fetch with an empty mask. Its programs are
 too short for a row to come near the ``DRAIN_LIMIT`` + 11 bound, even with the
 hold removed. The bound is therefore checked only as far as these programs
 reach.
+
+For a bundle with two rows of one bank, the pipeline model keeps the rule it
+was built with. Every command cycle is checked against the calendar at the
+pick, and the bank read of a bypassed row is still made but not used.
