@@ -66,8 +66,8 @@ flow: kit slice-final top-grt
 
 # placed setup slack of each level, unless listed as pending
 check-placed-timing: slice-place top-place
-	scripts/check_placed_timing.sh cavy_slice $(SLICE_BUILD)/place/reports/timing_summary.txt
-	scripts/check_placed_timing.sh cavy_rf $(TOP_BUILD)/place/reports/timing_summary.txt
+	scripts/check_stage.sh cavy_slice placed $(SLICE_BUILD)/place/reports/timing_summary.txt
+	scripts/check_stage.sh cavy_rf placed $(TOP_BUILD)/place/reports/timing_summary.txt
 
 # An own check that fails passes CI only while signoff/pending lists its key.
 pending_ok = ( $(2) ) || { grep -q "^$(1)[[:space:]]" signoff/pending && echo "OPEN $(1): listed in signoff/pending"; }
@@ -79,21 +79,29 @@ ci-equiv-top:
 ci-equiv-slice:
 	@$(MAKE) --no-print-directory equiv-slice CHECK_SLICE_DB=$(SLICE_BUILD)/final/6_final.odb
 
-# router violations and slack of the routed slice, overflow of the top's
-# global route, each unless signoff/pending lists it
+# router violations and setup and hold at SS and FF of the routed slice,
+# setup and hold of the top behind its clock tree at SS and FF, and the
+# overflow of its global route, each unless signoff/pending lists it with a
+# figure that it is no worse than
 check-routed: slice-final top-grt
 	@status=0; \
-	scripts/check_routed.sh cavy_slice drc $(SLICE_BUILD)/route/logs/5_2_route.json || status=1; \
-	scripts/check_routed.sh cavy_slice slack $(SLICE_BUILD)/final/reports/timing_summary.txt || status=1; \
-	scripts/check_routed.sh cavy_rf overflow $(TOP_BUILD)/grt/reports/grt_overflow.txt || status=1; \
+	scripts/check_stage.sh cavy_slice drc $(SLICE_BUILD)/route/logs/5_2_route.json || status=1; \
+	scripts/check_stage.sh cavy_slice routed $(SLICE_BUILD)/final/reports/timing_summary.txt || status=1; \
+	scripts/check_stage.sh cavy_slice routed-ff $(SLICE_BUILD)/final/reports/timing_summary_FF.txt || status=1; \
+	scripts/check_stage.sh cavy_rf tree $(TOP_BUILD)/cts/reports/timing_summary.txt || status=1; \
+	scripts/check_stage.sh cavy_rf tree-ff $(TOP_BUILD)/cts/reports/timing_summary_FF.txt || status=1; \
+	scripts/check_stage.sh cavy_rf overflow $(TOP_BUILD)/grt/reports/grt_overflow.txt || status=1; \
 	exit $$status
 
 # bad inputs: each must fail, and a report without its figure cannot be read
 test-check-routed:
-	@for case in "drc routed_drc.json 1" "slack routed_timing_summary.txt 1" \
-	  "overflow routed_overflow.txt 1" "overflow routed_no_figures.txt 2"; do \
-	  set -- $$case; scripts/check_routed.sh cavy_slice $$1 tests/cases/$$2 tests/cases/no_pending; status=$$?; \
-	  if [ $$status -ne $$3 ]; then echo "FAIL test-check-routed: $$2 gave exit $$status, not $$3"; exit 1; fi; \
+	@for case in "drc routed_drc.json no_pending 1" "routed routed_timing_summary.txt no_pending 1" \
+	  "routed-ff routed_timing_summary.txt no_pending 1" "tree-ff routed_no_figures.txt no_pending 2" \
+	  "placed routed_no_figures.txt no_pending 2" "overflow routed_overflow.txt no_pending 1" \
+	  "overflow routed_no_figures.txt no_pending 2" "routed routed_timing_summary.txt pending_figures 1" \
+	  "overflow routed_overflow.txt pending_figures 1"; do \
+	  set -- $$case; scripts/check_stage.sh cavy_slice $$1 tests/cases/$$2 tests/cases/$$3; status=$$?; \
+	  if [ $$status -ne $$4 ]; then echo "FAIL test-check-routed: $$1 on $$2 gave exit $$status, not $$4"; exit 1; fi; \
 	done; echo "PASS test-check-routed: every bad input fails"
 
 # what CI runs on every landing

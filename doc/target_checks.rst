@@ -42,11 +42,24 @@ script has been seen to fail on a bad input, which is kept in
        ``flat-timing``
      - the final netlists and parasitics of both sign-off runs
      - ``flat_timing``
+   * - No control output unknown after reset
+     - ``tb/cavy_xcheck_tb.sv``, ``xcheck``
+     - four-state simulation of the RTL
+     - ``four_state``
 
 ``make signoff`` (``flow/signoff.mk``) builds both levels to GDS, runs the
 sign-off command on the slice and then on the top, each whole and one at a
 time, and then runs every script above on the routed results. A script that
 fails passes there only while ``signoff/pending`` lists its key.
+
+CI judges the flow's own stage reports with ``scripts/check_stage.sh``: the
+placed setup slack of both levels, setup and hold of the routed slice at SS
+and FF, setup and hold of the top behind its clock tree at SS and FF, the
+slice's router violations and the top's global-route overflow. A miss passes
+only while ``signoff/pending`` lists its key with a figure as the first word
+of the row, and only while it is no worse than that figure. The bad inputs
+that ``make test-check-routed`` runs include a summary worse than its listed
+figure and a row without a figure.
 
 Scan shift
 ----------
