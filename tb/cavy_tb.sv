@@ -2173,6 +2173,91 @@ module cavy_tb;
     reg_write_word(REG_PORT_STATUS, 32'h1);
   endtask
 
+  // A write to scratch that the register port sees at a clk_reg edge 1.5 to
+  // about 10 ns after the fall of a core reset pulse of two core cycles,
+  // shorter than a clk_reg period. The reset takes effect at the third core
+  // edge after the fall, clears scratch and raises the abort flag; the port
+  // sees the flag only two clk_reg edges after it rose, so the write is
+  // forwarded before that. After its reset the core acts only on a request
+  // it has seen low first, and such a request ends as aborted and is not
+  // served after the reset: a write that ends with the aborted bit must
+  // have left scratch at zero, one that completes must have been applied.
+  // The fall is shifted against clk_reg in 24 steps of 0.36 ns (whole 10 ps
+  // from a clk_reg edge, which keeps the pin off the bench's core edges), and
+  // the request is raised half a nanosecond before the edge that sees it.
+  task automatic reset_core_write_before_abort_seen();
+    int aborted_count;
+    int completed_count;
+    int aborted_applied;
+    string first_error;
+    aborted_count = 0;
+    aborted_applied = 0;
+    completed_count = 0;
+    first_error = "";
+    wait_quiet();
+    for (int i = 0; i < 24; i++) begin
+      bit [31:0] wdata, unused, port_status, value;
+      bit cut;
+      real lead;
+      realtime fall_time, effect_time, seen_time;
+      wdata = 32'hAB00_0000 | 32'(i);
+      lead = 1.5 + 0.36 * i;
+      reg_write_word(REG_PORT_STATUS, 32'h1);
+      reg_write_word(REG_SCRATCH, 32'h1234);
+      reg_expect(REG_PORT_STATUS, 0, "aborted bit before a short core reset");
+      // the port is idle from here on
+      @(posedge clk_reg);
+      seen_time = $realtime + 10.0;
+      effect_time = 0;
+      fork
+        begin
+          #(10.0 - lead);
+          fall_time = $realtime;
+          rst_core_n = 0;
+          #(2.0 * core_period_ns);
+          rst_core_n = 1;
+        end
+        begin
+          while (rst_core_n !== 1'b0) #0.01;
+          while (!core_in_reset) begin
+            @(posedge clk_core);
+            #0.01;
+          end
+          effect_time = $realtime - 0.01;
+        end
+        begin
+          #8.5;
+          reg_access(1, REG_SCRATCH, wdata, unused, cut);
+        end
+      join
+      wait_core_out_of_reset();
+      if (cut) fail("write after a short core reset cut by a register port reset");
+      reg_read(REG_PORT_STATUS, port_status);
+      reg_read(REG_SCRATCH, value);
+      $display("write %h seen by the port %.2f ns after the core pin fell, %.2f ns after the reset took effect: %s",
+               wdata, seen_time - fall_time, seen_time - effect_time,
+               $sformatf("port_status %h, scratch %h", port_status, value));
+      if (port_status[0]) begin
+        aborted_count++;
+        if (value !== 0) aborted_applied++;
+        if (value !== 0 && first_error == "")
+          first_error = $sformatf("write %h ended aborted %.2f ns after a core reset fell but was applied: scratch %h",
+                                  wdata, seen_time - fall_time, value);
+      end else begin
+        completed_count++;
+        if (value !== wdata && first_error == "")
+          first_error = $sformatf("write %h completed %.2f ns after a core reset fell but was not applied: scratch %h",
+                                  wdata, seen_time - fall_time, value);
+      end
+      reg_write_word(REG_PORT_STATUS, 32'h1);
+      reg_expect(REG_PORT_STATUS, 0, "aborted bit after clearing");
+    end
+    $display("note: writes seen 1.5 to %.2f ns after a short core reset: %0d ended aborted (%0d of them applied), %0d completed",
+             1.5 + 0.36 * 23, aborted_count, aborted_applied, completed_count);
+    checked(first_error);
+    reg_write_word(REG_PORT_STATUS, 32'h1);
+  endtask
+
   // Every register component that a core reset cut holds its value from
   // before or one written since. Exports read them all back.
   task automatic read_back_cut_registers(int first_wave, int last_wave);
@@ -2319,6 +2404,7 @@ module cavy_tb;
     end
     reset_core_request_during_reset();
     reset_core_abort_boundary();
+    reset_core_write_before_abort_seen();
 
     read_back_cut_registers(0, 5);
 
