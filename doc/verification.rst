@@ -178,6 +178,8 @@ from ``+period_ns`` (0.7407 ns by default), ``clk_fabric`` runs at 1 ns and
        at once after the reset, a core reset in each phase of a register
        access, a request raised during a core reset, requests raised one
        and two ``clk_reg`` edges after a core reset (aborted, then served),
+       writes to ``scratch`` seen 1.5 to 9.8 ns after a core reset of two
+       core cycles falls (an aborted write must not be applied),
        a zero written to ``aborted`` keeps it, temporaries kept, resets of
        one core cycle, a stream of register writes cut while the ALU lanes
        drop their results an edge early, core resets with ``test_mode``
@@ -283,6 +285,12 @@ Directed cases
    * - core reset during a register write, and a request raised during a
        core reset
      - ``reset_core_in_register_phase``, ``reset_core_request_during_reset``
+   * - a write to ``scratch`` seen by the register side 1.5 to 9.8 ns after
+       the pin of a core reset of two core cycles falls, in 24 steps of
+       0.36 ns, before the register side can have seen the abort flag. A
+       write that ends with ``aborted`` set must leave ``scratch`` at zero,
+       one that completes must have been applied
+     - ``reset_core_write_before_abort_seen``
    * - reset of logic and ports on one edge
      - reset checks of every run, ``reset_core`` with one-cycle resets
    * - texture beats waiting behind a long stream of reads of their bank
@@ -575,7 +583,14 @@ Weaknesses
 Known failures
 --------------
 
-All eleven runs pass on the current RTL. The case ``reset_core_mid_traffic``
-with a core reset of one cycle failed at first: a bundle already in the
-slices' pipeline reached the ALU edge at edge m + 1. The top now holds its
-ALU-edge gate three edges past the reset, and the case passes.
+The ``reset_core`` run fails on the current RTL, in
+``reset_core_write_before_abort_seen``; the other ten runs pass. Every one
+of the 24 writes ends with ``aborted`` set, yet those that the register side
+sees about 1 ns or more after the reset took effect are applied (20 of the
+24 in the two-state run), so ``scratch`` reads the aborted write's value
+instead of zero. Writes seen earlier than that are not applied.
+
+The case ``reset_core_mid_traffic`` with a core reset of one cycle failed at
+first: a bundle already in the slices' pipeline reached the ALU edge at edge
+m + 1. The top now holds its ALU-edge gate three edges past the reset, and
+the case passes.
