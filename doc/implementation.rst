@@ -186,8 +186,9 @@ shares were cut to what those paths take (see below the table).
        50 ps, and skew 30
      - 110 ps
      - 140 ps out
-     - 578 ps, for the SRAM read (240 ps with its 10% derate), the bank
-       select and up to 170 um of wire to the north edge
+     - 578 ps, for the SRAM read (364 ps at SS with its derate), the bank
+       select and up to 172 um of wire to the north edge, which is not
+       enough (below)
    * - ``exp_rd_data``
      - up to 430 um to the export buffer, its select and setup, and skew
      - 330 ps
@@ -364,6 +365,50 @@ of 32 bits each, and without the price they left over half of the slice
 above its routing capacity. With the price the reads become trees of
 multiplexers, which cost 18% more cells and cut the tracks over 115% of
 capacity to a sixth (21,860 to 3,391 with six temporaries a context).
+
+SRAM timing at the corners
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The only Liberty view of ``fakeram_256x64`` is typical (0.7 V, 25 C), with a
+flat 218 ps from clock to ``rd_out`` and 50 ps of setup and hold. We scale
+it by the spread that the kit's own cells show between corners. Over their
+tables, the clock-to-output of DFFHQNx1 is 1.41 to 1.59 times the typical at
+SS and 0.67 to 0.73 times at FF (BUFx4 gives 1.26 to 1.59 and 0.68 to 0.78).
+The constraints of both levels therefore give the SRAM:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Late delay
+     - Early delay
+     - Setup and hold
+   * - SS
+     - 1.67 (1.59 with 5% OCV, 364 ps)
+     - 0.90
+     - 1.59 (80 ps)
+   * - TT
+     - 1.10
+     - 0.90
+     - 1.00
+   * - FF
+     - 1.10
+     - 0.64 (0.67 with 5% OCV, 140 ps)
+     - 1.00
+
+The side of each corner that the ratio does not bound keeps the 10% that
+sign-off asks of a typical-only view, which is the more pessimistic figure
+there. A session that loads one corner names it (``SIGNOFF_CORNER`` at
+sign-off, ``CAVY_CORNER`` in the stage reports, the slice's timing views and
+flat timing). The flow's own sessions load SS and FF together, and take the
+SS figures late and on the checks and the FF figure early.
+
+Every figure that passes through an SRAM still rests on the typical view,
+so it is an estimate. At SS the slice's ``gm_req_*`` outputs, which leave
+from the SRAM read in the same cycle, miss their 140 ps budget: 364 ps of
+read, 35 ps of select and about 270 ps of buffers and wire to the north
+edge gave -134.6 ps in the flow's report of run slice-derate-1 and -90.8 ps
+at sign-off (slice-signoff-6).
 
 Placement run
 ~~~~~~~~~~~~~

@@ -365,8 +365,10 @@ Clocks and constraints
      - 30 ps
      - 8 ps
 
-Timing is at SS, 0.63 V and 100 C, with 5% derates on cells and nets, and
-10% on the SRAMs, whose only view is typical. Port delays count from the
+Timing is at SS, 0.63 V and 100 C, with 5% derates on cells and nets. The
+SRAMs, whose only view is typical, are scaled by the kit's spread between
+corners (Cavy-RF implementation, "SRAM timing at the corners"), so every
+figure on their paths is an estimate. Port delays count from the
 mean clock arrival at the top's registers. Each interface has the budget of
 the locked limits: the ALU edge 260 ps, dispatch 330 ps, texture and export
 370 ps, the L2 ports 500 ps and the register port 5 ns.
