@@ -910,3 +910,36 @@ placed timing report of top-reset-1, top-local-1).
      - not recorded
      - 0
      - 13,498
+   * - slice-derate-1
+     - 2026-12-24
+     - 0a7c192
+     - slice
+     - final, views; the SRAM scaled to each corner from the kit's spread (364 ps read at SS)
+     - -134.6 (flow's report)
+     - -2,161.9 on one output, 23 ends in all
+     - +5.6 FF, +21.8 SS
+     - 528 (M3 262)
+     - 0
+     - 14,157
+   * - slice-signoff-6
+     - 2026-12-24
+     - 9ad0c41
+     - slice
+     - sign-off, SIGNOFF FAIL (24 checks pass; slack, clocks and electrical fail), on the database of slice-derate-1
+     - -90.8
+     - -1,491 (63 endpoints)
+     - +4.0
+     - 528
+     - 0
+     - 14,157
+   * - top-abort-1
+     - 2026-12-24
+     - 9ad0c41
+     - top
+     - GDS, with the register port's abort fix and the scaled SRAMs; slice of slice-derate-1
+     - -925.4 at global route (placed -363.1, after the tree -681.5)
+     - -474,605 placed, -786,361 after the tree
+     - -87.0 SS and -72.1 FF after the tree, -226.1 SS at global route
+     - 241,289
+     - 630,683 after the router's passes
+     - 14,088
