@@ -91,6 +91,14 @@ endmodule
 module cell (input logic A1, A2, B, output logic Y); \
   assign Y = (A1 & A2) | B; \
 endmodule
+`define CAVY_CELL_AO211(cell) \
+module cell (input logic A1, A2, B, C, output logic Y); \
+  assign Y = (A1 & A2) | B | C; \
+endmodule
+`define CAVY_CELL_AO31(cell) \
+module cell (input logic A1, A2, A3, B, output logic Y); \
+  assign Y = (A1 & A2 & A3) | B; \
+endmodule
 `define CAVY_CELL_AO22(cell) \
 module cell (input logic A1, A2, B1, B2, output logic Y); \
   assign Y = (A1 & A2) | (B1 & B2); \
@@ -466,6 +474,12 @@ endmodule
 `CAVY_CELL_AO21(AO21x2_ASAP7_75t_L)
 `CAVY_CELL_AO21(AO21x2_ASAP7_75t_R)
 `CAVY_CELL_AO21(AO21x2_ASAP7_75t_SL)
+`CAVY_CELL_AO211(AO211x2_ASAP7_75t_L)
+`CAVY_CELL_AO211(AO211x2_ASAP7_75t_R)
+`CAVY_CELL_AO211(AO211x2_ASAP7_75t_SL)
+`CAVY_CELL_AO31(AO31x2_ASAP7_75t_L)
+`CAVY_CELL_AO31(AO31x2_ASAP7_75t_R)
+`CAVY_CELL_AO31(AO31x2_ASAP7_75t_SL)
 
 `CAVY_CELL_AO22(AO22x1_ASAP7_75t_L)
 `CAVY_CELL_AO22(AO22x1_ASAP7_75t_R)
