@@ -943,3 +943,14 @@ placed timing report of top-reset-1, top-local-1).
      - 241,289
      - 630,683 after the router's passes
      - 14,088
+   * - top-signoff-5
+     - 2026-12-24
+     - 036f89b
+     - top
+     - sign-off, SIGNOFF FAIL (20 checks pass; levels fails with the slice's report, the rest is pending), on the database of top-abort-1
+     - -795.0
+     - -1,404,000 (6,524 endpoints)
+     - -118.1
+     - 241,289
+     - 10 of 13 deck rules fail
+     - 14,088

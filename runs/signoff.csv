@@ -3,19 +3,19 @@ cavy_rf,bench_clause_latency_cycles,6
 cavy_rf,bench_cycles,4642
 cavy_rf,bench_gm_load_latency_cycles,9
 cavy_rf,bench_operand_rate_pct,100
-cavy_rf,cell_area_um2,14164.7
+cavy_rf,cell_area_um2,14255.5
 cavy_rf,core_area_um2,163821
 cavy_rf,die_area_um2,163821
 cavy_rf,excepted_endpoints,836
 cavy_rf,exceptions,24
-cavy_rf,hold_slack_ns,-0.122407
+cavy_rf,hold_slack_ns,-0.118125
 cavy_rf,max_delays_ns,0.74
 cavy_rf,period_ns,0.74
-cavy_rf,power_mw,145.229
-cavy_rf,setup_slack_ns,-0.826231
-cavy_rf,synth_cells,74195
-cavy_rf,timed_endpoints,81002
-cavy_rf,wire_length_um,2.62798e+06
+cavy_rf,power_mw,449.542
+cavy_rf,setup_slack_ns,-0.794957
+cavy_rf,synth_cells,74253
+cavy_rf,timed_endpoints,81000
+cavy_rf,wire_length_um,2.64132e+06
 cavy_slice,bench_clause_latency_cycles,6
 cavy_slice,bench_cycles,4642
 cavy_slice,bench_gm_load_latency_cycles,9
