@@ -79,7 +79,8 @@ ci-equiv-top:
 ci-equiv-slice:
 	@$(MAKE) --no-print-directory equiv-slice CHECK_SLICE_DB=$(SLICE_BUILD)/final/6_final.odb
 
-# router violations and setup and hold at SS and FF of the routed slice,
+# router violations, setup and hold at SS and FF, and gaps under 18 nm on
+# M2 and M3 in the GDS of the routed slice,
 # setup and hold of the top behind its clock tree at SS and FF, and the
 # overflow of its global route, each unless signoff/pending lists it with a
 # figure that it is no worse than
@@ -91,6 +92,7 @@ check-routed: slice-final top-grt
 	scripts/check_stage.sh cavy_rf tree $(TOP_BUILD)/cts/reports/timing_summary.txt || status=1; \
 	scripts/check_stage.sh cavy_rf tree-ff $(TOP_BUILD)/cts/reports/timing_summary_FF.txt || status=1; \
 	scripts/check_stage.sh cavy_rf overflow $(TOP_BUILD)/grt/reports/grt_overflow.txt || status=1; \
+	$(MAKE) --no-print-directory check-metal-space-slice || status=1; \
 	exit $$status
 
 # bad inputs: each must fail, and a report without its figure cannot be read
@@ -116,4 +118,4 @@ ci: kit
 	cat $(BUILD)/ci-function.log; exit $$status
 
 ci-flow: flow check-placed-timing check-routed signoff-early check-floorplan \
-  test-check-floorplan test-ir-sum test-check-routed ci-equiv-slice ci-equiv-top
+  test-check-floorplan test-ir-sum test-check-routed test-check-metal-space ci-equiv-slice ci-equiv-top

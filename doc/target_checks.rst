@@ -46,6 +46,12 @@ script has been seen to fail on a bad input, which is kept in
      - ``tb/cavy_xcheck_tb.sv``, ``xcheck``
      - four-state simulation of the RTL
      - ``four_state``
+   * - The kit's M2 and M3 spacing rules where an edge is 36 nm or shorter:
+       no gap under 18 nm, line ends and corners included
+     - ``scripts/check_metal_space.py``, ``check-metal-space``; the deck
+       ``signoff/rules/metal_space.drc`` that sign-off runs as its own
+     - each level's whole GDS, the router's violation report
+     - ``cavy_slice_metal_space``, ``cavy_rf_metal_space``
 
 ``make signoff`` (``flow/signoff.mk``) builds both levels to GDS, runs the
 sign-off command on the slice and then on the top, each whole and one at a
@@ -287,11 +293,90 @@ the flat run. The flat run shows instead a hold path of -1.3 ps at FF into
 the write data of a bank SRAM in slice 0. The placed run leaves 78 drivers
 without parasitics, on the nets that cross the slice boundary.
 
+M2 and M3 spacing at line ends
+------------------------------
+
+The kit's design rule manual (ASAP7 design rule manual, "M1 - M3 Design
+Rules", which hold for M2 and M3 too) asks for 18 nm between two edges that
+are both longer than 36 nm (M1.S.1), for 25 nm from a line end to a side,
+27 or 31 nm between line ends, and 20 nm corner to corner (M1.S.2 to
+M1.S.6). A gap under 18 nm therefore breaks a spacing rule whatever the
+lengths of its edges. The flow's KLayout deck, which sign-off's ``drc``
+runs on ASAP7 (sign-off's help, "decks"), drops from its 18 nm rule every
+marker that touches an edge of 36 nm or less, and its line-end rules did not
+mark the two bad layouts below either: run by hand on ``tips.gds`` and
+``placed.gds``, it gave no marker, where this check gives one and two.
+Sign-off's ``drc`` also reads only some windows of a die as large as the
+top's (36 windows of 10 um, or a fifth of them).
+
+``scripts/check_metal_space.py`` reads a level's whole GDS with KLayout's
+Python module and marks every gap under 18 nm between two edges of drawn M2
+(20/0) or M3 (30/0), with the Euclidean metric, so that line ends and
+corners count, and notches inside one polygon too. It reads the layout
+hierarchically and counts a marker once for each placement; the two pairs
+of edges that meet at one corner gap make one marker. It writes
+``build/checks/metal_space/LEVEL/metal_space.txt`` (counts per layer, the
+smallest gap, the first 20 markers with their centres in um),
+``metal_space.tsv`` (every marker, with its gap and the lengths of its two
+edges) and ``metal_space.lyrdb`` (markers for KLayout). At the top it also
+counts the markers inside the slices' placements. Given the detailed
+router's violation report of the same layout, it counts each marker as on a
+router violation of its layer (centre within 50 nm) or on none; a marker on
+none is a gap that the router took for clean. A missing file, another top
+cell, an empty layer, a router report line it cannot read or a crash stop it
+with exit 2. ``scripts/check_stage.sh LEVEL space`` then judges the count
+against the level's key in ``signoff/pending``, as for the stage reports.
+
+The same measure runs inside sign-off as a deck of our own
+(``signoff/rules/metal_space.drc``, ``[decks] own`` in both sign-off
+configurations), whose items are ``own/metal_space/M2.space_18nm`` and
+``own/metal_space/M3.space_18nm``. Sign-off ran it over the whole slice GDS,
+not in windows.
+
+Bad inputs, written at test time by ``tests/cases/metal_space_cases.py``
+and run by ``make test-check-metal-space``: a clean layout (M2 lines 18 nm
+apart side to side, M3 line ends 31 nm apart) passes; two M2 line ends 12 nm
+apart, two M3 corners 10 nm apart on the diagonal, and a cell with a 14 nm
+M3 gap placed twice fail with 1, 1 and 2 markers; a layout without M3
+cannot run. The line ends' gap lies on a violation of a hand-written router
+report and the placed cell's on none, and a report line that cannot be read
+stops the check. The sign-off deck marks the line ends and the placed
+cell's gap and leaves the clean layout unmarked. With the limit lowered to
+12 nm in the script, or to 10 nm on M2 in the deck, the test fails.
+
+.. list-table:: Gaps under 18 nm on M2 and M3 (``make check-metal-space``)
+   :header-rows: 1
+
+   * - Level, run
+     - M2
+     - M3
+     - Where
+   * - slice, slice-derate-1 rebuilt at 9e4ca41
+     - 0
+     - 0
+     - (2 minutes)
+   * - top, top-space-1 (9e4ca41)
+     - 3,188, smallest 6.0 nm
+     - 3,320, smallest 2.0 nm
+     - 6,445 in the strip, 63 in the channels, none inside the slices;
+       each between two 18 nm line ends, and each on a violation of the
+       router's own report (5 minutes, 4 threads)
+
+The top's gaps are the line ends of a route that does not close: the
+router's report holds 630,683 violations, 133,765 of them on M2 and M3
+(61,614 shorts, 43,576 line-end keep-out, 18,431 line-end spacing, 6,974
+spacing, 3,158 corner spacing and 12 dead-end markers), and the router rests
+after its first start because the global route overflows (Cavy-RF top
+implementation, "Routing"). They stand in ``signoff/pending`` under
+``cavy_rf_metal_space`` with their count until the strip routes.
+
 What was run
 ------------
 
-Neither level had been routed, so every run used the placed databases of
-both levels, and the top's clock tree database for the clock check.
+The first runs of these checks, listed here, came before either level was
+routed, so they used the placed databases of both levels, and the top's
+clock tree database for the clock check. Later figures stand in the README's
+targets table and in the run records.
 
 .. list-table::
    :header-rows: 1

@@ -278,5 +278,83 @@ test-flat-timing:
 
 # every bad input of the target checks
 test-target-checks:
-	@status=0; for target in test-scan-shift test-check-floorplan test-check-clock-pins test-ir-sum test-flat-timing; do \
+	@status=0; for target in test-scan-shift test-check-floorplan test-check-clock-pins test-ir-sum test-flat-timing \
+	  test-check-metal-space; do \
 	  $(MAKE) --no-print-directory $$target || status=1; done; exit $$status
+
+# gaps under 18 nm on M2 and M3 over each level's whole GDS, line ends and
+# corners included (scripts/check_metal_space.py), each judged against its
+# row in signoff/pending (LEVEL_metal_space) by scripts/check_stage.sh
+SPACE_BUILD := $(CHECKS_BUILD)/metal_space
+SPACE_SLICE_GDS ?= $(SLICE_BUILD)/final/cavy_slice.gds
+SPACE_TOP_GDS ?= $(TOP_BUILD)/final/cavy_rf.gds
+SPACE_SLICE_ROUTER ?= $(SLICE_BUILD)/route/reports/5_route_drc.rpt
+SPACE_TOP_ROUTER ?= $(TOP_BUILD)/route/reports/5_route_drc.rpt
+SPACE_THREADS ?= 4
+
+# metal_space LEVEL GDS [OPTIONS]: exit 2 (cannot run) fails whatever is listed
+metal_space = mkdir -p $(SPACE_BUILD)/$(1); log=$(SPACE_BUILD)/$(1).log; \
+  timeout 3600 python3 $(CAVY_ROOT)/scripts/check_metal_space.py $(2) $(1) $(SPACE_BUILD)/$(1) \
+    --threads $(SPACE_THREADS) $(3) > $$log 2>&1; status=$$?; \
+  grep -E '^(layer|FAIL metal_space: cannot)' $$log || tail -n 3 $$log; \
+  [ $$status -le 1 ] && $(CAVY_ROOT)/scripts/check_stage.sh $(1) space $(SPACE_BUILD)/$(1)/metal_space.txt
+
+.PHONY: check-metal-space check-metal-space-slice check-metal-space-top test-check-metal-space
+
+check-metal-space:
+	@status=0; \
+	( $(call metal_space,cavy_slice,$(SPACE_SLICE_GDS),--router-report $(SPACE_SLICE_ROUTER)) ) || status=1; \
+	( $(call metal_space,cavy_rf,$(SPACE_TOP_GDS),--inside cavy_slice --router-report $(SPACE_TOP_ROUTER)) ) || status=1; \
+	exit $$status
+
+check-metal-space-slice:
+	@$(call metal_space,cavy_slice,$(SPACE_SLICE_GDS),--router-report $(SPACE_SLICE_ROUTER))
+
+check-metal-space-top:
+	@$(call metal_space,cavy_rf,$(SPACE_TOP_GDS),--inside cavy_slice --router-report $(SPACE_TOP_ROUTER))
+
+# bad inputs, written by tests/cases/metal_space_cases.py: a clean layout
+# passes; line ends 12 nm apart, a 10 nm corner gap and a cell with a gap
+# placed twice each fail with their count; a layout without M3 cannot run.
+# The gap of the line ends lies on a violation of a hand-written router
+# report, the placed cell's gaps on none; a report line that cannot be read
+# stops the check. The deck that sign-off runs (signoff/rules/metal_space.drc)
+# marks the line ends and the placed cell's gap (once, in the cell) and
+# leaves the clean layout unmarked.
+test-check-metal-space:
+	@mkdir -p $(SPACE_BUILD)/cases
+	@python3 $(CAVY_ROOT)/tests/cases/metal_space_cases.py $(SPACE_BUILD)/cases
+	@for case in "clean 0 0" "tips 1 1" "corner 1 1" "placed 1 2" "no_m3 2 -"; do \
+	  set -- $$case; \
+	  python3 $(CAVY_ROOT)/scripts/check_metal_space.py $(SPACE_BUILD)/cases/$$1.gds case_top \
+	    $(SPACE_BUILD)/cases/$$1 > $(SPACE_BUILD)/cases/$$1.log 2>&1; status=$$?; \
+	  count=`awk '$$1 == "metal_space_total" { print $$2 }' $(SPACE_BUILD)/cases/$$1.log`; \
+	  if [ $$status -ne $$2 ] || [ "$$3" != - -a "$$count" != "$$3" ]; then \
+	    echo "FAIL test-check-metal-space: $$1 gave exit $$status and '$$count' gaps, not $$2 and $$3"; exit 1; fi; \
+	done; echo "PASS test-check-metal-space: the clean layout passes, every bad one fails"
+	@python3 $(CAVY_ROOT)/scripts/check_metal_space.py $(SPACE_BUILD)/cases/tips.gds case_top \
+	  $(SPACE_BUILD)/cases/router --router-report tests/cases/metal_space_router.rpt > /dev/null; \
+	grep -q '^layer M2 1, 1 on a router violation, 0 on none' $(SPACE_BUILD)/cases/router/metal_space.txt \
+	  || { echo "FAIL test-check-metal-space: the gap on the router's violation was not counted on it"; exit 1; }
+	@python3 $(CAVY_ROOT)/scripts/check_metal_space.py $(SPACE_BUILD)/cases/placed.gds case_top \
+	  $(SPACE_BUILD)/cases/router --router-report tests/cases/metal_space_router.rpt > /dev/null; \
+	grep -q '^layer M3 2, 0 on a router violation, 2 on none' $(SPACE_BUILD)/cases/router/metal_space.txt \
+	  || { echo "FAIL test-check-metal-space: gaps away from the router's violations were counted on them"; exit 1; }
+	@python3 $(CAVY_ROOT)/scripts/check_metal_space.py $(SPACE_BUILD)/cases/tips.gds case_top \
+	  $(SPACE_BUILD)/cases/router_bad --router-report tests/cases/metal_space_router_bad.rpt > /dev/null; status=$$?; \
+	if [ $$status -ne 2 ]; then echo "FAIL test-check-metal-space: an unread router report gave exit $$status"; exit 1; fi
+	@for case in "clean 0" "tips 1" "placed 1"; do \
+	  set -- $$case; rm -f $(SPACE_BUILD)/cases/deck_$$1.lyrdb; \
+	  klayout -b -r $(CAVY_ROOT)/signoff/rules/metal_space.drc -rd input=$(SPACE_BUILD)/cases/$$1.gds \
+	    -rd top_cell=case_top -rd report=$(SPACE_BUILD)/cases/deck_$$1.lyrdb > $(SPACE_BUILD)/cases/deck_$$1.log 2>&1 \
+	    && [ -f $(SPACE_BUILD)/cases/deck_$$1.lyrdb ] \
+	    || { echo "FAIL test-check-metal-space: the sign-off deck did not run on $$1"; exit 1; }; \
+	  items=`grep -c '<item>' $(SPACE_BUILD)/cases/deck_$$1.lyrdb`; \
+	  if [ "$$items" != "$$2" ]; then \
+	    echo "FAIL test-check-metal-space: the sign-off deck gave $$items markers on $$1, not $$2"; exit 1; fi; \
+	done; echo "PASS test-check-metal-space: the sign-off deck marks the line ends and the placed cell, not the clean layout"
+	@scripts/check_stage.sh cavy_slice space $(SPACE_BUILD)/cases/tips/metal_space.txt \
+	  tests/cases/pending_figures; status=$$?; \
+	if [ $$status -ne 1 ]; then echo "FAIL test-check-metal-space: unlisted gaps gave exit $$status"; exit 1; fi
+	@scripts/check_stage.sh cavy_slice space $(SPACE_BUILD)/cases/no_m3.log tests/cases/pending_figures; status=$$?; \
+	if [ $$status -ne 2 ]; then echo "FAIL test-check-metal-space: a log without a count gave exit $$status"; exit 1; fi

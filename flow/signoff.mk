@@ -14,7 +14,7 @@ SIGNOFF_CHECK_SETTINGS = SCAN_SLICE_DB=$(CHECK_SLICE_FINAL_DB) SCAN_TOP_DB=$(CHE
 # own checks by their keys in signoff/pending
 SIGNOFF_OWN_CHECKS := scan_shift_cavy_slice:scan-shift-slice scan_shift_cavy_rf:scan-shift-top \
   floorplan_final:check-floorplan-final clock_pins:check-clock-pins ir_sum:check-ir-sum \
-  flat_timing:flat-timing four_state:xcheck
+  flat_timing:flat-timing four_state:xcheck metal_space:check-metal-space
 
 .PHONY: signoff signoff-build signoff-runs signoff-checks
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Slack, router violations and overflow of a level's stage, judged against signoff/pending
+# Slack, router violations, overflow and metal gaps of a level's stage, judged against signoff/pending
 # Usage: check_stage.sh LEVEL ITEM FILE [PENDING]
 #   placed          setup of the placed stage (LEVEL_placed_wns)
 #   tree, tree-ff   setup and hold behind the clock tree at SS or FF (LEVEL_tree_wns, LEVEL_tree_hold, ..._ff)
@@ -7,6 +7,8 @@
 #                   setup and hold of the routed stage at SS or FF (LEVEL_routed_wns, LEVEL_routed_hold, ..._ff)
 #   drc             router violations (LEVEL_route_drc), FILE the route stage's metrics JSON
 #   overflow        global-route overflow (LEVEL_route_overflow)
+#   space           gaps under 18 nm on M2 and M3 in the GDS (LEVEL_metal_space), FILE the
+#                   summary of scripts/check_metal_space.py
 # A miss passes only while its key is listed with a figure as first word,
 # and only while it is no worse than that figure.
 set -uo pipefail
@@ -88,6 +90,11 @@ case $item in
     total=$(awk '$1 == "total_overflow" { print $2 }' "$input")
     [[ "$total" =~ ^[0-9]+$ ]] || fail "no total_overflow line in $input"
     judge "${level}_route_overflow" "$total" "tracks of global-route overflow" low
+    ;;
+  space)
+    total=$(awk '$1 == "metal_space_total" { print $2 }' "$input")
+    [[ "$total" =~ ^[0-9]+$ ]] || fail "no metal_space_total line in $input"
+    judge "${level}_metal_space" "$total" "gaps under 18 nm on M2 and M3" low
     ;;
   *)
     fail "unknown item '$item'"

@@ -90,6 +90,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by location after placement"
 
+# The kit's deck leaves out gaps under 18 nm where an edge is 36 nm or
+# shorter (line ends, corners), which its other spacing rules do not catch
+# either; this deck of our own counts them (Cavy-RF target checks, "M2 and M3
+# spacing at line ends").
+[decks]
+own = ["signoff/rules/metal_space.drc"]
+
 # Supply feed points: the chip grid feeds each rail where its own M8 and M9
 # straps cross, on a 40 um pitch both ways (flow/top/pdn.tcl), up to the
 # die's east edge (VSS at x = 569.2 um).

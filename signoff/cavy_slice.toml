@@ -109,6 +109,13 @@ output_ns = [0.0, 3.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
+# The kit's deck leaves out gaps under 18 nm where an edge is 36 nm or
+# shorter (line ends, corners), which its other spacing rules do not catch
+# either; this deck of our own counts them (Cavy-RF target checks, "M2 and M3
+# spacing at line ends").
+[decks]
+own = ["signoff/rules/metal_space.drc"]
+
 # Supply feed points for static drop: where the top's via stacks land on the
 # slice's M5 straps (Cavy-RF top implementation, "Power grid"). Over the
 # slices the top has seven M8 straps of each rail in every 40 um, one every
