@@ -1033,3 +1033,11 @@ top-local-1e the router rested after its first starts with 401,884
 violations and some nets unrouted; the flow would then stop before it
 writes the database, so ``flow/top/route_unrouted.tcl`` writes it and the
 stage goes on.
+
+The GDS of such a route breaks the kit's spacing rules where the router left
+its violations. In top-space-1 (9e4ca41, the same route as top-abort-1:
+630,683 violations after one start) it holds 6,508 gaps under 18 nm between
+M2 or M3 line ends, 3,188 on M2 and 3,320 on M3, down to 2 nm, all outside
+the slices and each on a violation of the router's own report; the slice's
+GDS holds none (Cavy-RF target checks, "M2 and M3 spacing at line ends").
+They go with the route, so they stay until the strip routes.

@@ -954,3 +954,14 @@ placed timing report of top-reset-1, top-local-1).
      - 241,289
      - 10 of 13 deck rules fail
      - 14,088
+   * - top-space-1
+     - 2026-12-25
+     - 9e4ca41
+     - top
+     - GDS, both levels rebuilt from synthesis on a new host; gaps under 18 nm on M2 and M3 counted over the whole GDS
+     - -363.1 placed, -681.5 after the tree (as top-abort-1)
+     - -474,605 placed
+     - -87.0 SS and -72.1 FF after the tree
+     - 241,289
+     - 630,683 after the router's one start; 6,508 gaps under 18 nm on M2 and M3 (slice 0)
+     - 14,088 (as top-abort-1)
