@@ -90,10 +90,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by location after placement"
 
-# The kit's deck leaves out gaps under 18 nm where an edge is 36 nm or
-# shorter (line ends, corners), which its other spacing rules do not catch
-# either; this deck of our own counts them (Cavy-RF target checks, "M2 and M3
-# spacing at line ends").
+# The flow's KLayout deck, which drc runs on ASAP7, leaves out M2 and M3 gaps
+# under 18 nm where an edge is 36 nm or shorter (line ends, corners); this
+# deck of our own marks them over the whole GDS (Cavy-RF target checks, "M2
+# and M3 spacing at line ends").
 [decks]
 own = ["signoff/rules/metal_space.drc"]
 
