@@ -330,8 +330,9 @@ against the level's key in ``signoff/pending``, as for the stage reports.
 The same measure runs inside sign-off as a deck of our own
 (``signoff/rules/metal_space.drc``, ``[decks] own`` in both sign-off
 configurations), whose items are ``own/metal_space/M2.space_18nm`` and
-``own/metal_space/M3.space_18nm``. Sign-off ran it over the whole slice GDS,
-not in windows.
+``own/metal_space/M3.space_18nm``. Sign-off ran it over the whole GDS of
+each level, not in windows, and it marked the same gaps as the script (run
+top-space-1).
 
 Bad inputs, written at test time by ``tests/cases/metal_space_cases.py``
 and run by ``make test-check-metal-space``: a clean layout (M2 lines 18 nm

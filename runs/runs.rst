@@ -963,5 +963,5 @@ placed timing report of top-reset-1, top-local-1).
      - -474,605 placed
      - -87.0 SS and -72.1 FF after the tree
      - 241,289
-     - 630,683 after the router's one start; 6,508 gaps under 18 nm on M2 and M3 (slice 0)
+     - 630,683 after the router's one start; 6,508 gaps under 18 nm on M2 and M3 (slice 0); sign-off drc open, 12 rules, 52,268 markers
      - 14,088 (as top-abort-1)

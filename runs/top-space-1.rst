@@ -58,10 +58,32 @@ therefore the line ends of a route that does not close, in every part of
 the strip, not a separate fault of the merge, the pins or the slices: none
 lies where the router reports nothing, and none lies inside a slice.
 
-Sign-off's ``drc`` with the new deck (``--only drc``) passed on the slice:
-the deck ran over the whole slice GDS with no marker (item
-``own/metal_space``, 491 s for the check with the flow's deck on 65 of 322
-windows).
+Sign-off's ``drc`` with the new deck (``--only drc``, with the configuration
+of df58f22) passed on the slice: the deck ran over the whole slice GDS with
+no marker (item ``own/metal_space``, 491 s for the check with the flow's
+deck on 65 of 322 windows). On the top it ran over the whole GDS too and
+marked the same 3,188 M2 and 3,320 M3 gaps, beside the flow deck's 10
+failing rules in 337 of 1,682 windows (16,683 V6.S.1-2-3, 8,156 M4.S.2,
+7,310 M5.S.2, 5,969 M6.S.2, 5,204 V5.S.1-2-3, 5,161 V4.S.1-2-3, 2,896
+M7.S.2, 576 M2.S.6, 261 M6.W.2 and 52 M3.S.6 markers): 52,268 judged markers
+in 2,329 s, the check open under ``cavy_rf:drc``.
+
+Excerpts of the two reports (``signoff run ... --only drc``):
+
+.. code-block:: text
+
+   cavy_slice
+   PASS  drc          4 of 4 items passed, 491 s
+           note: the deck ran on 65 of the die's 322 windows; --seed draws others
+
+   cavy_rf
+   OPEN  drc          4 of 16 items passed, 2329 s
+           fail own/metal_space/M2.space_18nm: 3188 of 'Two M2 edges closer than
+             18 nm, line ends and corners included' at (488.04, 251.29) in cavy_rf, ...
+           fail own/metal_space/M3.space_18nm: 3320 of 'Two M3 edges closer than
+             18 nm, line ends and corners included' at (539.18, 279.31) in cavy_rf, ...
+           fail rule/V6.S.1-2-3: 16683 of 'Min. spacing between V6 : 45nm' ...
+           note: the deck ran on 337 of the die's 1682 windows; --seed draws others
 
 Diagnosis and what follows
 --------------------------
