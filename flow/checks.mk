@@ -358,3 +358,4 @@ test-check-metal-space:
 	if [ $$status -ne 1 ]; then echo "FAIL test-check-metal-space: unlisted gaps gave exit $$status"; exit 1; fi
 	@scripts/check_stage.sh cavy_slice space $(SPACE_BUILD)/cases/no_m3.log tests/cases/pending_figures; status=$$?; \
 	if [ $$status -ne 2 ]; then echo "FAIL test-check-metal-space: a log without a count gave exit $$status"; exit 1; fi
+	@echo "PASS test-check-metal-space: the judge fails unlisted gaps and a log without a count (the two FAIL lines above)"
