@@ -48,7 +48,10 @@ Results
      - 5 minutes
 
 The first of the top's M3 markers is the gap at (0.081, 240.516) um,
-14 nm wide. The router's report holds 630,683 violations, 133,765 of them
+14 nm wide. The other places first seen, M3 at (249.777, 285.183),
+(221.193, 284.139), (377.541, 242.826), (374.409, 273.684) and
+(376.821, 266.661) um and M2 at (374.031, 244.269) um, are markers too,
+with gaps of 8, 8, 2, 14, 8 and 8 nm. The router's report holds 630,683 violations, 133,765 of them
 on M2 and M3: 61,614 shorts, 43,576 line-end keep-out, 18,431 line-end
 spacing, 6,974 spacing, 3,158 corner spacing and 12 dead-end markers. The
 router's log ends with "630683 violations are left after 0 rounds; this
