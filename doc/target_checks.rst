@@ -327,6 +327,11 @@ cell, an empty layer, a router report line it cannot read or a crash stop it
 with exit 2. ``scripts/check_stage.sh LEVEL space`` then judges the count
 against the level's key in ``signoff/pending``, as for the stage reports.
 
+The check holds every gap to the 18 nm floor only. It does not measure the
+larger line-end and corner spacings (20 to 31 nm) of the rules M1.S.2 to
+M1.S.6 on M2 and M3; those the flow's deck judges in its windows, and
+sign-off leaves out of its verdict the rules that stock blocks break too.
+
 The same measure runs inside sign-off as a deck of our own
 (``signoff/rules/metal_space.drc``, ``[decks] own`` in both sign-off
 configurations), whose items are ``own/metal_space/M2.space_18nm`` and
