@@ -329,8 +329,9 @@ against the level's key in ``signoff/pending``, as for the stage reports.
 
 The check holds every gap to the 18 nm floor only. It does not measure the
 larger line-end and corner spacings (20 to 31 nm) of the rules M1.S.2 to
-M1.S.6 on M2 and M3; those the flow's deck judges in its windows, and
-sign-off leaves out of its verdict the rules that stock blocks break too.
+M1.S.6 on M2 and M3. The flow's deck marks none of the line-end gaps of 25
+to 31 nm either (S.2 to S.5; it gave no marker on such test layouts), so no
+check of sign-off judges them; its corner rule S.6 (20 nm) does mark.
 
 The same measure runs inside sign-off as a deck of our own
 (``signoff/rules/metal_space.drc``, ``[decks] own`` in both sign-off
