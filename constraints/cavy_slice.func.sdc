@@ -27,23 +27,26 @@ set_timing_derate -late -net_delay 1.05
 # and hold constraints, FF the lower ratio early (0.67 x 0.95). The other
 # side of each corner keeps the 10% of a typical-only view, which lies beyond
 # the ratio. The flow's own sessions time both corners at once, so they take
-# the worse figure of each.
+# each corner's figure where that corner binds: the delays and the setup
+# check of SS and the early delay and hold check of FF. With the hold check
+# of SS at FF too, the flow put about seven hold buffers on each SRAM write
+# data pin, along the column edges, where sign-off asked for three.
 set sram_corner both
 foreach name {CAVY_CORNER SIGNOFF_CORNER} {
   if {[info exists ::env($name)]} { set sram_corner $::env($name) }
 }
 if {[info exists ::SIGNOFF_CORNER]} { set sram_corner $::SIGNOFF_CORNER }
 switch -- $sram_corner {
-  SS { set sram_derate {0.90 1.67 1.59} }
-  FF { set sram_derate {0.64 1.10 1.00} }
-  TT { set sram_derate {0.90 1.10 1.00} }
-  default { set sram_derate {0.64 1.67 1.59} }
+  SS { set sram_derate {0.90 1.67 1.59 1.59} }
+  FF { set sram_derate {0.64 1.10 1.00 1.00} }
+  TT { set sram_derate {0.90 1.10 1.00 1.00} }
+  default { set sram_derate {0.64 1.67 1.00 1.59} }
 }
-lassign $sram_derate sram_early sram_late sram_check
+lassign $sram_derate sram_early sram_late sram_hold sram_setup
 set_timing_derate -early -cell_delay $sram_early [get_lib_cells */fakeram_256x64]
 set_timing_derate -late -cell_delay $sram_late [get_lib_cells */fakeram_256x64]
-set_timing_derate -early -cell_check $sram_check [get_lib_cells */fakeram_256x64]
-set_timing_derate -late -cell_check $sram_check [get_lib_cells */fakeram_256x64]
+set_timing_derate -early -cell_check $sram_hold [get_lib_cells */fakeram_256x64]
+set_timing_derate -late -cell_check $sram_setup [get_lib_cells */fakeram_256x64]
 
 # drivers and loads
 # The view writer leaves the drivers out (CAVY_NO_DRIVERS), since it would
