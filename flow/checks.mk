@@ -130,6 +130,7 @@ test-check-floorplan:
 	@status=0; \
 	$(call floorplan_case,utilization,slice,$(CHECK_SLICE_DB),$(CHECK_SLICE_START),utilization) || status=1; \
 	$(call floorplan_case,slvt,slice,$(CHECK_SLICE_DB),$(CHECK_SLICE_START),slvt) || status=1; \
+	$(call floorplan_case,halo,slice,$(CHECK_SLICE_DB),$(CHECK_SLICE_START),halos) || status=1; \
 	$(call floorplan_case,chains,slice,$(CHECK_SLICE_DB),$(CHECK_SLICE_START),scan) || status=1; \
 	$(call floorplan_case,channels,top,$(CHECK_TOP_DB),$(CHECK_TOP_START),channels) || status=1; \
 	exit $$status

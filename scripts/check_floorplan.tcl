@@ -250,8 +250,10 @@ proc check::run {} {
     [format "start %.1f%% (%d cells and macros), accepted %.0f-%.0f%%; outline setting %.0f%%; placed %.1f%%" \
       $start $start_cells $low $high $planned $placed]
 
-  # halos: a soft blockage around each macro as MACRO_PLACE_HALO sets it, no
-  # cell but the row-end taps inside it, and rows cut back by the taps' halo
+  # halos: a soft blockage around each macro as MACRO_PLACE_HALO sets it, and
+  # no cell nearer a macro than the rows' cut (the taps' halo). A soft halo
+  # wider than the cut only thins out global placement, so the cells that
+  # detailed placement puts inside it are counted, not refused.
   lassign [check::setting $settings MACRO_PLACE_HALO] halo_x halo_y
   set row_halo [check::script_value [check::setting $settings TAPCELL_TCL] row_halo]
   set halo_x [ord::microns_to_dbu $halo_x]
@@ -287,7 +289,7 @@ proc check::run {} {
       }
     }
   }
-  check::result [expr {![llength $wrong] && !$inside && $nearest >= $row_halo - 1e-6}] halos \
+  check::result [expr {![llength $wrong] && $nearest >= $row_halo - 1e-6}] halos \
     [format "%d of %d macros with a %.2f x %.2f um soft halo, %d cells inside it; nearest cell %s, rows cut back %.2f um" \
       [expr {[llength $macros] - [llength $wrong]}] [llength $macros] [check::um $halo_x] [check::um $halo_y] \
       $inside [expr {$nearest eq "Inf" ? "outside the halo" : $nearest < 0 ? "on a macro" : [format "%.2f um" $nearest]}] $row_halo]

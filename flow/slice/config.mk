@@ -24,7 +24,12 @@ export POST_SYNTH_TCL = $(DESIGN_HOME)/flow/slice/outline.tcl
 export POST_FLOORPLAN_TCL = $(DESIGN_HOME)/flow/common/scan_swap.tcl
 export IO_CONSTRAINTS = $(DESIGN_HOME)/flow/slice/pins.tcl
 export MACRO_PLACEMENT_TCL = $(DESIGN_HOME)/flow/slice/macros.tcl
-export MACRO_PLACE_HALO = 2.16 2.16
+# The rows stop 2.16 um from the SRAMs (flow/slice/taps.tcl). The soft halo
+# reaches 6.48 um, so global placement keeps the band beside each column
+# sparse: packed to the column edge, the cells there left the wires that pass
+# along it no tracks between the SRAM pin wires, and nets were routed up to
+# four times their span (run slice-edge-1).
+export MACRO_PLACE_HALO = 6.48 6.48
 export TAPCELL_TCL = $(DESIGN_HOME)/flow/slice/taps.tcl
 export PDN_TCL = $(DESIGN_HOME)/flow/slice/pdn.tcl
 

@@ -62,7 +62,7 @@ foreach {name clock} $::cavy_sram_clocks {
   set leaf_buffer [[$best getFirstOutput] getInst]
   set feed [[$leaf_buffer findITerm A] getNet]
 
-  # The buffer stands just outside the SRAM's halo, level with its pin.
+  # The buffer stands just beyond the rows' cut, level with the SRAM's pin.
   incr sram_index
   set buffer_name "clkbuf_sram_$sram_index"
   set buffer [odb::dbInst_create $block $sram_buffer $buffer_name]
@@ -129,8 +129,8 @@ proc leaf_hops {block} {
   }
   return $hops
 }
-# column edges facing the logic, with the halo of flow/slice/config.mk
-set halo [ord::microns_to_dbu 2.16]
+# column edges facing the logic, at the edge of the macros' soft halo
+set halo [ord::microns_to_dbu [lindex $::env(MACRO_PLACE_HALO) 0]]
 set column_edges {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
