@@ -74,7 +74,8 @@ slice-place: slice-floorplan
 	  PLATFORM_DIR=$(KIT_DIR) PICTURE_DEF=$(SLICE_PLACE)/3_place.def PICTURE_PNG=$(SLICE_PLACE)/3_place.png \
 	    PICTURE_GROUPS="$(SLICE_PICTURE_GROUPS)" \
 	    QT_QPA_PLATFORM=offscreen $(GUI_EXE) -no_init $(CAVY_ROOT)/flow/common/picture.tcl \
-	    > $(SLICE_PLACE)/picture.log 2>&1' \
+	    > $(SLICE_PLACE)/picture.log 2>&1 && \
+	  test -s $(SLICE_PLACE)/3_place.png' \
 	  $(SLICE_FLOORPLAN)/stamp $(SLICE_CONFIG) $(SLICE_SDC) $(CAVY_ROOT)/tools/flow.mk \
 	  $(CAVY_ROOT)/flow/slice/place.tcl $(CAVY_ROOT)/flow/slice/scan_ports.tcl \
 	  $(CAVY_ROOT)/flow/common/scan_stitch.tcl \
@@ -93,7 +94,8 @@ slice-cts: slice-place
 	  PLATFORM_DIR=$(KIT_DIR) PICTURE_DEF=$(SLICE_CTS)/4_cts.def PICTURE_PNG=$(SLICE_CTS)/4_cts.png \
 	    PICTURE_GROUPS="$(SLICE_PICTURE_GROUPS)" \
 	    QT_QPA_PLATFORM=offscreen $(GUI_EXE) -no_init $(CAVY_ROOT)/flow/common/picture.tcl \
-	    > $(SLICE_CTS)/picture.log 2>&1' \
+	    > $(SLICE_CTS)/picture.log 2>&1 && \
+	  test -s $(SLICE_CTS)/4_cts.png' \
 	  $(SLICE_PLACE)/stamp $(SLICE_CONFIG) $(SLICE_SDC) $(CAVY_ROOT)/tools/flow.mk \
 	  $(CAVY_ROOT)/flow/slice/cts.tcl $(CAVY_ROOT)/flow/slice/cts_repair.tcl \
 	  $(CAVY_ROOT)/flow/common/report_stage.tcl $(CAVY_ROOT)/flow/common/picture.tcl
@@ -157,7 +159,8 @@ slice-final: slice-eco
 	  PLATFORM_DIR=$(KIT_DIR) PICTURE_DEF=$(SLICE_FINAL)/6_final.def PICTURE_PNG=$(SLICE_FINAL)/6_final.png \
 	    PICTURE_GROUPS="$(SLICE_PICTURE_GROUPS)" \
 	    QT_QPA_PLATFORM=offscreen $(GUI_EXE) -no_init $(CAVY_ROOT)/flow/common/picture.tcl \
-	    > $(SLICE_FINAL)/picture.log 2>&1' \
+	    > $(SLICE_FINAL)/picture.log 2>&1 && \
+	  test -s $(SLICE_FINAL)/6_final.png' \
 	  $(SLICE_ECO)/stamp $(SLICE_CONFIG) $(SLICE_SDC) $(CAVY_ROOT)/tools/flow.mk \
 	  $(CAVY_ROOT)/flow/common/report_stage.tcl $(CAVY_ROOT)/flow/common/picture.tcl
 

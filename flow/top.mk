@@ -33,7 +33,8 @@ top_report = PLATFORM_DIR=$(KIT_DIR) SLICE_VIEWS=$(SLICE_VIEWS) STAGE_ODB=$(1) \
   $(PNR_RUN) $(CAVY_ROOT)/flow/top/report.tcl > $(2)/report$(5).log 2>&1
 
 top_picture = PLATFORM_DIR=$(KIT_DIR) SLICE_VIEWS=$(SLICE_VIEWS) PICTURE_DEF=$(1).def \
-  PICTURE_PNG=$(1).png klayout -zz -r $(CAVY_ROOT)/flow/top/picture.py > $(1).picture.log 2>&1
+  PICTURE_PNG=$(1).png klayout -zz -r $(CAVY_ROOT)/flow/top/picture.py > $(1).picture.log 2>&1 && \
+  test -s $(1).png
 
 top_def = $(call top_flow,$(1)) $(2).odb.def && mv $(1)/$(2).odb.def $(1)/$(2).def
 
