@@ -129,8 +129,8 @@ proc leaf_hops {block} {
   }
   return $hops
 }
-# column edges facing the logic, at the edge of the macros' soft halo
-set halo [ord::microns_to_dbu [lindex $::env(MACRO_PLACE_HALO) 0]]
+# column edges facing the logic, at the soft halo of flow/slice/config.mk
+set halo [ord::microns_to_dbu 6.48]
 set column_edges {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
