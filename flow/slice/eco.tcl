@@ -88,7 +88,12 @@ puts "eco: $buffered SRAM outputs buffered"
 
 repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+# Hold repair keeps 20 ps of setup in hand. Here the ports are timed from
+# the reference register of both corners at once, which read the command
+# word inputs up to 54 ps better than one corner does, and a hold buffer
+# that this session took for harmless left 12 of them 10 ps short of setup
+# at sign-off (run slice-edge-1).
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 20
 unset_clock_uncertainty -hold $sram_clocks
 set_input_delay {*}$outside -min 0 $write_inputs
 detailed_placement
