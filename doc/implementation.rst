@@ -89,9 +89,14 @@ with abutting macros the router found no legal way into it beside the
 obstruction of the macro below (run slice-rtl-1).
 
 Rows are cut 2.16 um from the SRAMs, and global placement keeps a soft halo
-of the same 2.16 um (``MACRO_PLACE_HALO``). The fakeram inputs need about
-50 ps of hold at every corner, and their hold buffers stand at the edge of
-the rows.
+of 6.48 um (``MACRO_PLACE_HALO``), so the band beside each column stays
+sparse. The SRAM pin wires take most of the tracks there. With a halo of
+2.16 um the placer packed hold chains, result registers and repair buffers
+against the column edge, and the wires that run north and south along it
+were routed up to four times their span (run slice-edge-1). Detailed
+placement still puts cells inside the soft halo where they fit (845 in that
+run), but none nearer than the rows' cut. The fakeram inputs need 50 ps of
+hold at FF, and their hold buffers stand near the edge of the rows.
 
 The write register and the command register are kept in a band 3.24 um
 deep along the north edge between the columns. Without it, global
@@ -400,8 +405,12 @@ The side of each corner that the ratio does not bound keeps the 10% that
 sign-off asks of a typical-only view, which is the more pessimistic figure
 there. A session that loads one corner names it (``SIGNOFF_CORNER`` at
 sign-off, ``CAVY_CORNER`` in the stage reports, the slice's timing views and
-flat timing). The flow's own sessions load SS and FF together, and take the
-SS figures late and on the checks and the FF figure early.
+flat timing). The flow's own sessions load SS and FF together. They take
+the SS figures for the late delay and the setup check, and the FF figures
+for the early delay and the hold check, since hold at the SRAM inputs binds
+at FF. With the SS hold check at FF as well, the tree stage put about seven
+hold buffers on each write data pin where three serve, and their chains
+crowded the column edges (run slice-edge-1).
 
 Every figure that passes through an SRAM still rests on the typical view,
 so it is an estimate. At SS the slice's ``gm_req_*`` outputs, which leave
