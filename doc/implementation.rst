@@ -619,10 +619,13 @@ copy before it went into the RTL.
    :width: 240
    :alt: the routed slice with its lanes in colour
 
-The routed slice of run slice-route-3. Lanes 0 to 3 are green, yellow, cyan
-and magenta, the bank data registers red, the write buffer dark green and
-the command register dark magenta along the north edge. The lanes settle
-two by two as at placement.
+The final slice of the build at 2bf8c89 (the database of run slice-edge-1,
+variant F, with the ECO of that run's fix), drawn by
+``flow/common/picture.tcl`` and reduced to 480 pixels. Lanes 0 to 3 are
+green, yellow, cyan and magenta, the bank data registers red, the write
+buffer dark green and the command register dark magenta along the north
+edge. The lanes settle two by two as at placement, and the soft halo keeps
+a sparse band beside each SRAM column.
 
 Timing
 ~~~~~~

@@ -965,3 +965,47 @@ placed timing report of top-reset-1, top-local-1).
      - 241,289
      - 630,683 after the router's one start; 6,508 gaps under 18 nm on M2 and M3 (slice 0); sign-off drc open, 12 rules, 52,268 markers
      - 14,088 (as top-abort-1)
+   * - slice-edge-1
+     - 2026-12-25
+     - 9e4ca41 and worktree variants; fix 9c6468d to 2bf8c89
+     - slice
+     - final; variants against the detours beside the SRAM columns (SRAM hold check of FF in the flow, lower density beside the columns); the fix rebuilt at 2bf8c89 equals variant F to the route, with the ECO's setup margin on hold repair
+     - -35.4 (flow's report; -134.6 before)
+     - -146.2 (10 outputs)
+     - +8.2 FF, +22.1 SS
+     - 456 (M3 221)
+     - 0
+     - 13,569
+   * - slice-signoff-7
+     - 2026-12-25
+     - 2bf8c89
+     - slice
+     - sign-off, stopped after slack and electrical had passed but for their pending rows (removed in 73e889c)
+     - met
+     - 0
+     - met
+     - 456
+     - 0
+     - 13,569
+   * - slice-signoff-8
+     - 2026-12-25
+     - 73e889c
+     - slice
+     - sign-off, SIGNOFF PASS (27 checks), on the build of 2bf8c89 (73e889c changes only signoff/pending)
+     - +5.5
+     - 0
+     - +6.3
+     - 456
+     - 0
+     - 13,569
+   * - top-halo-1
+     - 2026-12-26
+     - 2bf8c89
+     - top
+     - GDS on the slice of slice-signoff-8; SRAM hold check of FF in the flow's sessions
+     - -941.1 at global route (placed -338.3, after the tree -645.8)
+     - -401,622 placed, -697,055 after the tree
+     - -101.6 SS and -79.3 FF after the tree, -234.6 SS at global route
+     - 249,895
+     - 640,992 after the router's one start; 6,073 gaps under 18 nm on M2 and M3 (slice 0)
+     - 14,361
