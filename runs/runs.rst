@@ -1009,3 +1009,14 @@ placed timing report of top-reset-1, top-local-1).
      - 249,895
      - 640,992 after the router's one start; 6,073 gaps under 18 nm on M2 and M3 (slice 0)
      - 14,361
+   * - top-signoff-6
+     - 2026-12-26
+     - 73e889c
+     - top
+     - sign-off, stopped after 119 minutes with the timing audit (clocks, sdc, exceptions, constrained) still running; 16 checks had passed, every function check among them; open: slack, electrical, parasitics, ir, lvs, routing, drc; levels not reached
+     - -840.7
+     - -1,235,000 (5,810 endpoints)
+     - -161.9
+     - 249,895
+     - 12 of 16 rule items fail (59,940 markers)
+     - 14,361
